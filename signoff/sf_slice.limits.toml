@@ -84,3 +84,9 @@ min = 0.99
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 8
+
+# outline at RTL freeze: 62% starting utilization, width 1.6 times height,
+# die 366.498 x 228.960 um
+[[goal]]
+figure = "die_area_um2"
+max = 83914
