@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
 include scripts/targets.mk
+include scripts/grid.mk
 include tools/equiv.mk
 include tools/sim.mk
 include models/model.mk

@@ -302,6 +302,16 @@ The grid has M1 rails, M5 and M6 straps with a macro grid to the SRAMs' M4 pins,
 and M8 and M9 straps fed from VDD and VSS bumps. Each rail's bumps lie on a 50 um grid, and the
 two grids share their rows with VSS offset 25 um east of VDD.
 
+Each SRAM has M5 straps at a 5.4 um pitch with a via on every M4 supply shape. The macro grid's
+halo, which the core grid keeps clear, is 2 um beside a macro and 0.4 um above and below it. The
+narrow halo keeps it off the next macro of a stack, 0.96 um away, and lets the core straps reach
+the top rail of the south strip. The maps below give the drop of each rail at 1.25 times full
+load on the routed layout of run ir-2.
+
+.. image:: ir_vdd.png
+
+.. image:: ir_vss.png
+
 Budgets
 -------
 

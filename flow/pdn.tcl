@@ -39,10 +39,15 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # sram grid
+# Above and below each macro the halo is 0.4 um, under half the 0.96 um gap of a stack. The full
+# halo there reached over the edge of the next macro in the stack and cut its straps short, so
+# the pin shapes along that edge had no via. It also held the core straps back from the last row
+# under the macros, whose VSS rail then had no via up along the whole south strip.
 set halo $::env(MACRO_HALO)
+set stack_halo 0.4
 define_pdn_grid -name sram -macro -voltage_domains CORE \
   -cells {fakeram7_256x256 fakeram_256x128 fakeram_256x64} \
-  -halo [list $halo $halo $halo $halo]
+  -halo [list $halo $stack_halo $halo $stack_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -10,3 +10,4 @@ ir-1,bank rework,GDS (route-3 rebuilt),+22.4,0,+8.4 (FF),0,0,52724,ir-1.rst
 signoff-1,bank rework,sign-off (route-3 rebuilt),+30.0,0,+8.4 (FF),0,0,52724,signoff-1.rst
 route-4,bank rework,GDS and views (final constraints),+26.3,0,+8.4 (FF),0,0,52729,signoff-2.rst
 signoff-3,bank rework,sign-off of route-4 (SIGNOFF PASS),+42.0,0,+8.4 (FF),0,0,52729,signoff-3.rst
+ir-2,route-4 netlist,GDS (grid halo at the SRAM stacks),+44.1,0,+7.2 (FF),0,0,52732,ir-2.rst

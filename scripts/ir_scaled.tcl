@@ -100,5 +100,7 @@ foreach net {VDD VSS} {
   }
   close $vsrc
   puts "ir: $net fed at [llength [dict get $sources $net]] points"
+  # a file left by an earlier run must not stand in for this one
+  file delete $out.$net.voltage.csv
   analyze_power_grid -net $net -vsrc $out.$net.vsrc -voltage_file $out.$net.voltage.csv
 }
