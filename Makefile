@@ -6,6 +6,8 @@ include flow/flow.mk
 include flow/route.mk
 include scripts/targets.mk
 include scripts/grid.mk
+include scripts/handoff.mk
+include scripts/grid.mk
 include tools/equiv.mk
 include tools/sim.mk
 include models/model.mk
@@ -36,14 +38,26 @@ route-gate: $(FLOW_DIR)/5_route.odb
 signoff-early: $(FLOW_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off of the final layout, after the project's own scripts on the same layout
-signoff: TARGET_DB = $(FLOW_DIR)/6_final.odb
-signoff: TARGET_DEF = $(FLOW_DIR)/6_final.def
-signoff: TARGET_SPEF = $(FLOW_DIR)/6_eco.spef
-signoff: TARGET_CLOCK_TREE = 1
-signoff: TARGET_STAGE = routed design $(FLOW_DIR)/6_final, extracted parasitics
-signoff: final views targets reset-x scan-shift equiv-6_final
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full
+# the final layout
+# It is named to a second make on its command line, because the prerequisites of a rule take a
+# variable's global value and not the one that a target sets for itself.
+FINAL_LAYOUT = TARGET_DB=$(FLOW_DIR)/6_final.odb TARGET_DEF=$(FLOW_DIR)/6_final.def \
+	TARGET_SPEF=$(FLOW_DIR)/6_eco.spef TARGET_CLOCK_TREE=1 \
+	TARGET_STAGE="routed design $(FLOW_DIR)/6_final, extracted parasitics"
+
+# the project's own scripts on the final layout
+FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map reset-x scan-shift equiv-6_final
+
+.PHONY: final-checks
+final-checks: $(FINAL_CHECKS)
+
+# the whole sign-off of the final layout, after the project's own scripts on the same layout;
+# SIGNOFF_FLAGS takes --record or --release
+SIGNOFF_FLAGS ?=
+
+signoff: final
+	$(MAKE) $(FINAL_LAYOUT) final-checks
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/synth build/flow build/signoff

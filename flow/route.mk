@@ -48,7 +48,7 @@ ROUTE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENT GRT_ADJUSTMENT_
 	FILL_CELLS DECAP_CELLS ROUTE_TIME_LIMIT HOLD_MARGIN HOLD_CELLS
 ECO_VARS := SETUP_MARGIN HOLD_MARGIN HOLD_CELLS DECAP_CELLS FILL_CELLS ROUTE_TIME_LIMIT
 FINAL_VARS := GDS_FILES LAYER_MAP
-VIEWS_VARS := DECAP_CELLS FILL_CELLS TAP_CELL_NAME
+VIEWS_VARS := DECAP_CELLS FILL_CELLS TAP_CELL_NAME TT_LIB_FILES
 
 .PHONY: stitch cts route eco final views
 
@@ -94,9 +94,13 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 		openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
 
+# timing views at the corners of sign-off and at the typical corner of the power figures
+VIEW_CORNERS = ss ff tt
+export TT_LIB_FILES = $(call asap7_cells,TT) $(ASAP7_MACRO_LIBS)
+
 $(VIEWS_DIR)/sf_slice.lef: $(VIEWS_DIR)/views.stamp
 	@mkdir -p $(VIEWS_DIR)
-	for corner in ss ff; do \
+	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done

@@ -36,16 +36,23 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
 report_activity_annotation > $::env(POWER_OUT).annotation
 
-# totals and macros
+# totals, macros and every instance
 report_power -digits 6
 report_power -format json -digits 9 > $::env(POWER_OUT).json
 set scene [sta::cmd_scene]
+set header "instance\tmaster\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 set macros [open $::env(POWER_OUT).macros.tsv w]
-puts $macros "instance\tmaster\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+set instances [open $::env(POWER_OUT).instances.tsv.part w]
+puts $macros $header
+puts $instances $header
 foreach inst [[ord::get_db_block] getInsts] {
+  set power [sta::instance_power [sta::find_instance [$inst getName]] $scene]
+  set row [join [concat [list [$inst getName] [[$inst getMaster] getName]] $power] "\t"]
+  puts $instances $row
   if {[[$inst getMaster] isBlock]} {
-    set power [sta::instance_power [sta::find_instance [$inst getName]] $scene]
-    puts $macros [join [concat [list [$inst getName] [[$inst getMaster] getName]] $power] "\t"]
+    puts $macros $row
   }
 }
 close $macros
+close $instances
+file rename -force $::env(POWER_OUT).instances.tsv.part $::env(POWER_OUT).instances.tsv
