@@ -7,7 +7,6 @@ include flow/route.mk
 include scripts/targets.mk
 include scripts/grid.mk
 include scripts/handoff.mk
-include scripts/grid.mk
 include tools/equiv.mk
 include tools/sim.mk
 include models/model.mk
