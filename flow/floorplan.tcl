@@ -20,8 +20,9 @@ foreach inst [$block getInsts] {
 }
 
 # die and core
-# The die is width 1.6 times height. The core keeps a margin on every side, and its sides are
-# whole sites and rows.
+# The outline is the one sized at the RTL freeze, from 62% utilization and a die of width 1.6
+# times height, and stays fixed through later changes. The core keeps a margin on every side,
+# and its sides are whole sites and rows.
 foreach lib [$db getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -30,14 +31,9 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set ratio $::env(CORE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
-set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set b [expr {2.0 * $margin * (1.0 + 1.0 / $ratio)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 / $ratio * $c)) / (2.0 / $ratio)}]
-set core_width [expr {round(($die_height / $ratio - 2.0 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
+set core_width [expr {round($::env(CORE_WIDTH) / $site_width) * $site_width}]
+set core_height [expr {round($::env(CORE_HEIGHT) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_x0 $margin
