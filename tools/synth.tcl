@@ -24,7 +24,9 @@ set_keep_registers
 set_design_rules -same_polarity -no_loops
 
 # second gating level on register enables
-set_clock_gating -cells ICGx1_ASAP7_75t_SL -max_bits 60
+# The hazard registers already sit behind a gate of their own, and a third level would not fit
+# the insertion limit.
+set_clock_gating -cells ICGx1_ASAP7_75t_SL -max_bits 60 -except {*u_hazard.*}
 
 # SLVT only where timing needs it
 set_layout_estimate -figures {leak_price 0.5}
