@@ -4,9 +4,11 @@ Design review
 The plan was reviewed twice before design work by reading alone. Each finding below is a case that
 the plan of the time got wrong, worked through to its failure. The first review covered ordinary
 operation (OP), limits and mode changes (LIM) and budgets (BUD). The second review (R2) covered the
-plan after those fixes. The fixes are part of the specification and the interface. Runs are those
-of the testbench top ``sf_slice_tb`` (``+test=NAME``). Model runs are ``make model`` and
-``make model-faults``.
+plan after those fixes. After the RTL freeze, the change of the clock-gating structure for
+quarter-load power was reviewed twice in the same way (R3 on its first version, R4 on the version
+that was built). The fixes are part of the specification and the interface. Runs are those of the
+testbench top ``sf_slice_tb`` (``+test=NAME``) or are recorded in ``runs/``. Model runs are
+``make model`` and ``make model-faults``.
 
 ====== ======== ============================================== ============================================== =============================================
 Case   Severity Failing case                                   Fix                                            Covered by
@@ -31,9 +33,10 @@ LIM-1  serious  Toggle handshakes lost the configuration       Four-phase handsh
                 after an even number of writes and a core      reset. The APB side resends the whole
                 reset, and a counter read cut by the reset     configuration. Core-domain accesses during a
                 never completed.                               core reset end with pslverr.
-LIM-2  serious  Synchronous reset gave no edge to flops behind Each domain's reset is ORed into every gate    four-state reset check; ``core_reset``
-                closed gates, and ``req_ready`` accepted a     enable. ``req_ready`` is ANDed with the
-                transfer in the cycle in which ``rst_n`` fell. asynchronously asserted reset.
+LIM-2  serious  Synchronous reset gave no edge to flops behind Each domain's reset is ORed into the enable    four-state reset check; ``core_reset``
+                closed gates, and ``req_ready`` accepted a     of every gate that clocks a reset flop.
+                transfer in the cycle in which ``rst_n`` fell. ``req_ready`` is ANDed with the
+                                                               asynchronously asserted reset.
 LIM-3  serious  After a core reset, an Evict to a cleared set  A set whose valid bit is clear reads as        ``core_reset``
                 wrote only the pattern word and revived the    invalid, and its first write-back writes all
                 old tag word as live entries.                  three words with correct parity.
@@ -44,7 +47,9 @@ LIM-5  serious  Responses matched by the requester's           ``snp_txn_id`` is
                 so a clean answer demoted the wrong line.      and counted.
 BUD-1  serious  The UPD loop with a 28-bit compare inside it   The compare moves to CMP, UPD merges 8-bit     timing sign-off at SS; the bank timing run
                 left 27 to 80 ps before skew.                  hit vectors, parity is incremental, and the
-                                                               hazard register shares the bank's gated clock.
+                                                               hazard register hangs below the bank's
+                                                               pipeline gate (since R3 through a gate of its
+                                                               own).
 BUD-2  serious  An LVT tree with two gating levels reached     SLVT clock cells, an M7 trunk, second-level    the insertion-delay and skew script after
                 about 427 ps at SS against 380 ps.             gates of at most about 60 flops.               clock tree synthesis
 BUD-3  serious  The slab row needed 357 um of a 361 um core,   The area figure is 11,250 um2, and the spine   the floorplan script and the floorplan check
@@ -70,6 +75,30 @@ R2-5   serious  A demotion of a line that had left its way,    The hazard buffer
                 lookup hit the way of another line.            merge sets the way only then.                  ``pipeline_way_holds_tag.txt``
 R2-6   minor    The outcome of a tag parity error was not      Error grant, no SRAM write, sticky             ``apb`` (PAR_INJECT)
                 defined.                                       STATUS.TAG_PARITY, counted in CNT_ERROR.
+R3-1   minor    The plan's text still said that reset enters   The text gives the rule of the RTL (reset in   four-state reset check on RTL and netlist
+                every gate, that a bank has one gate and that  the enable of every gate that clocks a reset
+                no gate drives more than about 60 flops, all   flop), lists every gate with its clock and
+                false after the change.                        enable, and names the gates with leaf buffers.
+R3-2   minor    The pattern loop's write into the SRAM crosses The UPD loop budget has rows for the skew and  timing sign-off at SS; ``cts:`` lines of the
+                from the hazard gate's branch to the SRAM's    the derate of the unshared clock (148 ps       tree step; run gating-3
+                clock, with no row in the loop budget; at the  left), and the tree step hangs each SRAM
+                tree step the worst hazard path kept 1.7 ps.   clock on the net nearest its bank's register
+                                                               mean and reports the miss.
+R4-1   serious  By the plan's stage delays, a hazard gate of   Measured instead of estimated: on the routed   insertion and skew script after the tree and
+                484 flops below the bank gate needs a leaf     layout the latest sink arrives at 300 ps and   after routing; run gating-3
+                level, which would put the hazard branch at    the skew is 51 ps. The stage table of the
+                about 424 ps against 380 ps and the skew near  plan now gives the measured delays.
+                105 ps.
+R4-2   serious  With the SRAM clock at the mean of its bank's  The SRAM clock is placed against the bank's    timing sign-off at SS; run gating-3 (+28.3 ps
+                registers, the hazard-to-pattern write path    register mean and measured; the routed layout  at SS after routing)
+                was estimated to lose about 41 ps and miss     meets setup at SS with 28.3 ps to spare.
+                setup at SS.
+R4-3   minor    The gate table left out the entry-state and    Both gates are in the table, the results row   this document and the specification
+                input-word gates and the valid bits on the     names the valid bits, and the reset rule is
+                results gate, and two places still said that   stated once.
+                reset enters every gate.
+R4-4   minor    This document kept the old BUD-1 fix and had   BUD-1 and LIM-2 amended, R3 and R4 added.      this document
+                no rows for the change.
 ====== ======== ============================================== ============================================== =============================================
 
 The directed cases named in the last column are in ``tests/cases``, in the format that

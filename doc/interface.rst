@@ -281,7 +281,10 @@ A lookup that reads bad parity on any valid way of its set is answered with Erro
 SRAM, sets STATUS.TAG_PARITY and counts in CNT_ERROR. While CTRL.PAR_INJECT is 1, every tag
 write-back stores inverted parity for the way that it updates, so the next lookup of that set gets
 Error. A pattern word with bad parity reads as zero pattern fields and a zero pseudo-LRU, counts in
-CNT_PATTERN_PARITY and does not change the grant.
+CNT_PATTERN_PARITY and does not make the grant an Error. While CTRL.PAT_INJECT is 1, every pattern
+write-back stores the word with inverted parity, so the next op that reads that set's pattern word
+from the SRAM finds bad parity. The second op of a same-set pair takes the first op's word from the
+hazard buffer with its true parity, so it finds no error.
 
 Registers
 ---------
@@ -292,7 +295,7 @@ The registers are 32 bits wide at 4-byte aligned byte addresses on the APB port.
 Address Name               Access     Reset      Fields
 ======= ================== ========== ========== ======================================================
 0x000   ID                 RO         0x0000085F [7:0] 8'h5F, [11:8] NUM_BANKS
-0x004   CTRL               RW         0x00000001 [0] MIG_EN, [1] PAR_INJECT
+0x004   CTRL               RW         0x00000001 [0] MIG_EN, [1] PAR_INJECT, [2] PAT_INJECT
 0x008   THRESHOLD          RW         0x00000002 [1:0] migratory confidence threshold
 0x00C   STATUS             RO, W1C    0x00000000 [0] TAG_PARITY, sticky, W1C; [1] CORE_RESET, RO
 0x010   CNT_REQUEST        RO         0          requests accepted
@@ -324,7 +327,7 @@ with no wait state and no error and changes nothing. An access that starts withi
 cycles after ``presetn`` rises can take up to two more wait states, because the port leaves reset
 only when its reset synchronizer releases. It is answered normally after them.
 
-The configuration reaches the core as one bundle {MIG_EN, PAR_INJECT, THRESHOLD} over a four-phase
+The configuration reaches the core as one bundle {MIG_EN, PAR_INJECT, PAT_INJECT, THRESHOLD} over a four-phase
 request and acknowledge with the data held. A write completes when the core has acknowledged the
 bundle that carries it. A counter or STATUS read uses a second four-phase handshake. The core
 copies the value into a held register and acknowledges, and ``apb_pready`` rises with the value.

@@ -115,8 +115,11 @@ UPD. An op issued two or more cycles after another reads the SRAM after that op'
 
 The pattern read-modify-write runs from the hazard register through the way select, the pattern
 and state update, an incremental parity and the write data, back to the hazard register in one
-cycle. It cannot be pipelined, so the hazard register and the SRAM clock pins hang on the bank's
-own gated clock and the loop has no gating level between its ends.
+cycle. It cannot be pipelined. The hazard register loads only when an op leaves CMP, because UPD
+alone reads it, so it has a gate of its own below the bank pipeline gate, opened by the CMP valid
+bit. The loop from the hazard register back to itself stays below that gate. Its write into the
+pattern SRAM crosses to the SRAM's clock, which hangs on the pipeline gate's own tree, and the UPD
+loop budget allows for the skew between the two branches.
 
 After reset every set is invalid. Each bank keeps a 256-bit set-valid vector in flops, cleared by
 reset. A set whose bit is clear reads as eight invalid ways with zero pattern fields. Its first
@@ -192,8 +195,8 @@ acknowledge has fallen, so a handshake cut by either reset recovers with no spur
 Each reset is asserted asynchronously and released through ``sf_reset_sync``, two flops with
 asynchronous reset that are the only such flops in the design. Every other flop is reset
 synchronously or not at all, because no ASAP7 scan flop has an asynchronous reset. Each domain's
-reset is ORed into the enable of every clock gate in that domain, so reset reaches flops behind a
-closed gate. A reset lasts at least four cycles of its own clock.
+reset is ORed into the enable of every clock gate in that domain that clocks a reset flop, so
+reset reaches flops behind a closed gate. A reset lasts at least four cycles of its own clock.
 
 A core reset alone clears the directory, so the cluster's caches must be flushed around it. The
 core raises CONFIG_NEEDED and holds ``req_ready`` low until the APB side has sent the whole
@@ -218,30 +221,70 @@ except synchronizer stages is on a chain, and the APB-domain flops join behind a
 Clock gating and the clock tree
 -------------------------------
 
-Each bank has one gate (``sf_clock_gate`` around ``ICGx1_ASAP7_75t_SL``). Its enable is high while
-the intake pushes to the bank, the queue is not empty, an op is in RD, CMP or UPD, the victim buffer
-has work, a response arrives for the bank, or the core domain is in reset. Synthesis adds a second
-level from register enables, with no gate driving more than about 60 flops, so that the second
-level needs no leaf buffer. At least 95% of flops must sit behind a gate, and synchronizer stages
-are the only free flops. In idle the bank gates are closed and the SRAM enables are low, so idle
-power is the trunk and leakage.
+Every gate is ``sf_clock_gate`` around ``ICGx1_ASAP7_75t_SL``, at most two levels deep. Each bank's
+pipeline gate is open while the intake pushes to the bank, the queue is not empty, an op is in RD,
+CMP or UPD, the snoop register holds a snoop, the victim buffer has work, a response arrives for
+the bank, or the core domain is in reset. Synthesis adds a second level from register enables, with
+no inferred gate driving more than about 60 flops. At least 95% of flops must sit behind a gate,
+and synchronizer stages are the only free flops. In idle every gate is closed and the SRAM enables
+are low, so idle power is the trunk and leakage.
 
-The clock enters on the south edge at the spine, runs north in the spine on M7 and branches to the
-four channels, where each bank's gate starts the bank's tree. Every clock buffer and gate is SLVT.
-Insertion delay at SS must stay within 380 ps, every gating level included, and skew within 60 ps.
+At quarter load the ops of a bank rarely overlap, so every cycle that a gate stays open for one op
+costs its whole tree, while at full load the same cycles are shared between ops. The pipeline gate
+is therefore open only from push to UPD, three cycles for an op with no snoop. The bank's results,
+credits, valid bits and set-valid mark, which change in the cycles around UPD, have a gate of
+their own, and the wide registers that load once per op or per event have gates that open only
+then:
+
+========================== ================================ ==============================================
+Gate                       Clock                            Enable
+========================== ================================ ==============================================
+bank pipeline              root                             as above
+bank results               root                             an issue, an op in CMP or UPD, a result or
+                                                            queue credit to clear, a release, a returning
+                                                            credit, a mark, or reset
+hazard register            bank pipeline gate               an op in CMP
+victim buffer entry state  bank pipeline gate               a fill, a reservation taken or returned, a
+                                                            count, a response, a release, a pattern op,
+                                                            or reset
+set-valid vector           bank results gate                a mark, or reset
+intake                     root                             a request, the input or distribution register
+                                                            full, the skid buffer not empty, a queue
+                                                            credit, or reset
+intake input word          intake gate                      an accepted request
+grant and snoop outputs,   root                             work in the unit, or reset
+counters
+snoop response tracking    root                             a response or its results in flight, or reset
+APB registers              ``pclk`` root                    an APB access, a configuration transfer or a
+                                                            counter read in flight, a core that waits for
+                                                            its configuration, or the APB reset
+========================== ================================ ==============================================
+
+Reset is in every enable that clocks a reset flop. The hazard register has no reset and needs none,
+because UPD reads it only in the cycle after an op left CMP. The input word's enable comes late
+from the port, so synthesis would keep it as a multiplexer, and it has a gate of its own. The
+hazard, entry-state and set-valid gates drive 484, 88 and 256 flops, so they have leaf buffers of
+their own, and synthesis adds no gate below the hazard gate.
+
+The clock enters on the south edge at the spine, runs north in the spine and branches to the four
+channels, where each bank's gates start the bank's trees. Every clock buffer and gate is SLVT. The
+SRAM clock pins hang on the pipeline gate's tree through a strong buffer each, on the net whose
+arrival is nearest the mean of the bank's registers. Insertion delay at SS must stay within 380 ps,
+every gating level included, and skew within 60 ps. The stages below are those of a bank 7 hazard
+register on the routed layout of run gating-3:
 
 ============================================ ===============
-Stage at SS                                  Delay (ps)
+Stage at SS, to a hazard register            Delay (ps)
 ============================================ ===============
-trunk, 290 um on M7                          165
-bank gate                                    55
-buffer                                       44
-second-level gate                            55
-wire to the sinks                            about 11
-total                                        about 330
+trunk, two buffers from the pin              93
+bank pipeline gate                           32
+two buffers                                  60
+hazard gate                                  18
+two buffers and the wire to the sink         60
+total                                        263
 ============================================ ===============
 
-The 50 ps left under the cap covers the detour around the macro columns.
+The latest sink of that layout arrives at 300 ps and the earliest 51 ps before it.
 
 Floorplan
 ---------
@@ -344,8 +387,17 @@ derate, 5%                                   25
 SRAM setup                                   55
 uncertainty                                  25
 total                                        611
-left for skew and detours at 833 ps          about 220
+skew between the hazard gate's branch and    60
+the SRAM clock buffers, at the limit
+derate, 5% of the 285 ps that the two        14
+branches do not share
+left for detours at 833 ps                   about 148
 ============================================ ===============
+
+The hazard register and the SRAM clock pins sit on different branches below the bank pipeline
+gate, so the loop's write into the SRAM sees their skew. The tree step hangs each SRAM's clock
+buffer on the net of its bank's tree whose arrival is nearest the mean of the bank's registers,
+and reports each SRAM against that mean.
 
 The IR-drop limit is 3% per rail at 1.25 times full-load power. Static drop is linear in current,
 so the limit at full load is 3% / 1.25 = 2.4%. The macros count at 6 mW (tag), 3.5 mW (sharer) and

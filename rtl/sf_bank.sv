@@ -8,6 +8,7 @@ module sf_bank #(
 
   input  logic        cfg_mig_en,
   input  logic        cfg_par_inject,
+  input  logic        cfg_pat_inject,
   input  logic [1:0]  cfg_threshold,
 
   input  logic        push_valid,
@@ -43,6 +44,8 @@ module sf_bank #(
 
   logic         bank_clk;
   logic         bank_enable;
+  logic         result_clk;
+  logic         result_enable;
   logic         result_pending;
 
   logic         head_valid;
@@ -96,6 +99,7 @@ module sf_bank #(
   logic [255:0] tag_rdata;
   logic [127:0] sharer_rdata;
   logic [63:0]  pattern_rdata;
+  logic         mark_clk;
   logic [255:0] set_valid;
   logic [15:0]  read_group;
   logic [15:0]  cmp_group;
@@ -188,16 +192,30 @@ module sf_bank #(
   logic         pattern_we;
   logic         wrote;
   logic [7:0]   address;
+  logic [63:0]  pattern_wdata;
 
   // bank clock
-  assign bank_enable = push_valid || occupied || cmp_valid || upd_valid || result_pending || work_due
-                     || rsp_valid || gnt_credit || snp_credit || !rst_n;
+  // The snoop register counts into the victim buffer in the cycle after UPD, so it keeps the gate
+  // open. Results and credits need no other flop of the bank, and have a gate of their own.
+  assign bank_enable = push_valid || occupied || cmp_valid || upd_valid || snp_valid || work_due
+                     || rsp_valid || !rst_n;
 
   sf_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (bank_enable),
     .test_enable (scan_en),
     .gated_clk   (bank_clk)
+  );
+
+  // result clock, open from issue to the last credit
+  assign result_enable = issue || cmp_valid || upd_valid || queue_credit || result_pending || release_fire
+                       || gnt_credit || snp_credit || mark || !rst_n;
+
+  sf_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
   );
 
   // queue
@@ -240,7 +258,7 @@ module sf_bank #(
   assign reserve = issue_request && head_snoops && free_valid;
   assign read_set = op_valid ? op_line[7:0] : head_data[11:4];
 
-  always_ff @(posedge bank_clk) begin
+  always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       grant_credits <= 2'd2;
       snoop_credits <= 2'd2;
@@ -256,6 +274,7 @@ module sf_bank #(
   sf_victim_buffer u_victim_buffer (
     .clk           (bank_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .reserve       (reserve),
     .free_valid    (free_valid),
     .free_entry    (free_entry),
@@ -288,7 +307,7 @@ module sf_bank #(
   );
 
   // rd to cmp
-  always_ff @(posedge bank_clk) begin
+  always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       cmp_valid <= 1'b0;
     end else begin
@@ -353,17 +372,21 @@ module sf_bank #(
     .rdata (sharer_rdata)
   );
 
+  // Injected pattern parity is flipped at the macro only. The forwarded word keeps its true
+  // parity, because the next op's incremental parity would otherwise cancel the flip.
+  assign pattern_wdata = {new_pattern_word[63] ^ cfg_pat_inject, new_pattern_word[62:0]};
+
   sf_sram_pattern u_sram_pattern (
     .clk   (bank_clk),
     .ce    (issue_pattern || (issue_request && head_lookup) || pattern_we),
     .we    (pattern_we),
     .addr  (address),
-    .wdata (new_pattern_word),
+    .wdata (pattern_wdata),
     .rdata (pattern_rdata)
   );
 
   // set-valid vector, marked one cycle after the write-back to keep it off the upd path
-  always_ff @(posedge bank_clk) begin
+  always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       mark <= 1'b0;
     end else begin
@@ -377,13 +400,20 @@ module sf_bank #(
     end
   end
 
-  for (genvar set = 0; set < 256; set++) begin : g_set
-    always_ff @(posedge bank_clk) begin
-      if (!rst_n) begin
-        set_valid[set] <= 1'b0;
-      end else if (mark && mark_set == 8'(set)) begin
-        set_valid[set] <= 1'b1;
-      end
+  // The vector has its own gate, open on a mark and in reset, so an edge outside reset always
+  // marks a set.
+  sf_clock_gate u_mark_gate (
+    .clk         (result_clk),
+    .enable      (mark || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk) begin
+    if (!rst_n) begin
+      set_valid <= '0;
+    end else begin
+      set_valid <= set_valid | (256'b1 << mark_set);
     end
   end
 
@@ -431,7 +461,7 @@ module sf_bank #(
   assign same_tag = upd_line[39:12] == cmp_line[39:12];
 
   // cmp to upd
-  always_ff @(posedge bank_clk) begin
+  always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       upd_valid <= 1'b0;
     end else begin
@@ -464,6 +494,8 @@ module sf_bank #(
   // upd
   sf_hazard u_hazard (
     .clk               (bank_clk),
+    .scan_en           (scan_en),
+    .capture           (cmp_valid),
     .new_tag_word      (new_tag_word),
     .new_sharer_word   (new_sharer_word),
     .new_pattern_word  (new_pattern_word),
@@ -582,7 +614,7 @@ module sf_bank #(
   );
 
   // bank results
-  always_ff @(posedge bank_clk) begin
+  always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       result_pending <= 1'b0;
       queue_credit <= 1'b0;

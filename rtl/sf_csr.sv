@@ -18,6 +18,7 @@ module sf_csr #(
 
   output logic                 cfg_mig_en,
   output logic                 cfg_par_inject,
+  output logic                 cfg_pat_inject,
   output logic [1:0]           cfg_threshold,
   output logic                 config_needed,
 
@@ -44,7 +45,7 @@ module sf_csr #(
 
   // handshake levels
   logic                        config_request;
-  logic [3:0]                  config_hold;
+  logic [4:0]                  config_hold;
   logic                        read_request;
   logic [3:0]                  read_index;
   logic                        read_clear;
@@ -229,12 +230,13 @@ module sf_csr #(
       config_needed <= 1'b1;
       cfg_mig_en <= 1'b1;
       cfg_par_inject <= 1'b0;
+      cfg_pat_inject <= 1'b0;
       cfg_threshold <= 2'd2;
     end else begin
       if (config_take) begin
         config_ack <= 1'b1;
         config_needed <= 1'b0;
-        {cfg_mig_en, cfg_par_inject, cfg_threshold} <= config_hold;
+        {cfg_mig_en, cfg_par_inject, cfg_pat_inject, cfg_threshold} <= config_hold;
       end else if (!config_request_seen && config_ack) begin
         config_ack <= 1'b0;
       end
@@ -298,6 +300,8 @@ module sf_csr #(
 
   // APB domain
 
+  logic        apb_gated_clk;
+  logic        apb_wake;
   logic        setup;
   logic [3:0]  index;
   logic        mapped;
@@ -308,6 +312,7 @@ module sf_csr #(
 
   logic        mig_en;
   logic        par_inject;
+  logic        pat_inject;
   logic [1:0]  threshold;
   logic        config_dirty;
   logic        config_start;
@@ -340,16 +345,31 @@ module sf_csr #(
   assign core_access = mapped & (apb_pwrite ? ((index == INDEX_CTRL) | (index == INDEX_THRESHOLD) | status_clear)
                                             : (index >= INDEX_STATUS));
 
+  // APB clock
+  // Every register here changes only on an access, a configuration transfer or a counter read
+  // in flight, or a core that waits for its configuration, so the gate is closed otherwise.
+  assign apb_wake = !apb_rst_n | apb_psel | busy | ready_reg | config_request | config_dirty
+                  | config_needed_seen | read_request;
+
+  sf_clock_gate u_apb_clock_gate (
+    .clk         (pclk),
+    .enable      (apb_wake),
+    .test_enable (scan_en),
+    .gated_clk   (apb_gated_clk)
+  );
+
   // registers
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge apb_gated_clk) begin
     if (!apb_rst_n) begin
       mig_en <= 1'b1;
       par_inject <= 1'b0;
+      pat_inject <= 1'b0;
       threshold <= 2'd2;
     end else if (config_write) begin
       if (index == INDEX_CTRL) begin
         mig_en <= apb_pwdata[0];
         par_inject <= apb_pwdata[1];
+        pat_inject <= apb_pwdata[2];
       end else begin
         threshold <= apb_pwdata[1:0];
       end
@@ -361,7 +381,7 @@ module sf_csr #(
   // transfer in flight or a core reset still reaches the core
   assign config_start = !config_request & !config_ack_seen & armed_seen & (config_dirty | config_needed_seen) & !config_write;
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge apb_gated_clk) begin
     if (!apb_rst_n) begin
       config_dirty <= 1'b1;
       config_request <= 1'b0;
@@ -377,16 +397,16 @@ module sf_csr #(
     end
   end
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge apb_gated_clk) begin
     if (config_start) begin
-      config_hold <= {mig_en, par_inject, threshold};
+      config_hold <= {mig_en, par_inject, pat_inject, threshold};
     end
   end
 
   // snapshot requester
   assign read_start = busy & !busy_config & !read_raised & !read_request & !read_ack_seen & armed_seen;
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge apb_gated_clk) begin
     if (!apb_rst_n) begin
       read_request <= 1'b0;
     end else if (read_start) begin
@@ -396,14 +416,14 @@ module sf_csr #(
     end
   end
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge apb_gated_clk) begin
     if (read_start) begin
       read_index <= index;
       read_clear <= apb_pwrite;
     end
   end
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge apb_gated_clk) begin
     if (read_request && read_ack_seen) begin
       read_value <= snapshot;
     end
@@ -426,7 +446,7 @@ module sf_csr #(
         respond = 1'b1;
         case (index)
           INDEX_ID: respond_data = {20'd0, 4'(NUM_BANKS), 8'h5F};
-          INDEX_CTRL: respond_data = {30'd0, par_inject, mig_en};
+          INDEX_CTRL: respond_data = {29'd0, pat_inject, par_inject, mig_en};
           INDEX_THRESHOLD: respond_data = {30'd0, threshold};
           default: respond_data = '0;
         endcase
@@ -448,7 +468,7 @@ module sf_csr #(
     end
   end
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge apb_gated_clk) begin
     if (!apb_rst_n) begin
       busy <= 1'b0;
       busy_config <= 1'b0;
@@ -473,7 +493,7 @@ module sf_csr #(
   end
 
   // response registers
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge apb_gated_clk) begin
     if (!apb_rst_n) begin
       ready_reg <= 1'b0;
       error_reg <= 1'b0;

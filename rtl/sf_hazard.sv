@@ -1,5 +1,7 @@
 module sf_hazard (
   input  logic         clk,
+  input  logic         scan_en,
+  input  logic         capture,
 
   input  logic [255:0] new_tag_word,
   input  logic [127:0] new_sharer_word,
@@ -40,6 +42,7 @@ module sf_hazard (
   output logic [7:0]   sharer_any
 );
 
+  logic       capture_clk;
   logic [7:0] way_onehot;
   logic [7:0] read_sharer_any;
   logic [7:0] new_sharer_any;
@@ -82,10 +85,19 @@ module sf_hazard (
     end
   end
 
+  // The registers load only when an op leaves CMP, because the words are read in UPD alone.
+  // They share one gate, and synthesis adds none below it, so the loop from here back to here
+  // stays on one branch of the bank's tree.
+  sf_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
   // The forward select sits ahead of this register, so the op in upd starts from flops and
-  // the pattern loop runs from here through the write data back to here in one cycle. It
-  // loads on every edge of the bank clock to keep a second gating level off the loop.
-  always_ff @(posedge clk) begin
+  // the pattern loop runs from here through the write data back to here in one cycle.
+  always_ff @(posedge capture_clk) begin
     for (int index = 0; index < 8; index++) begin
       tag_word[32*index +: 32] <= forward_tag[index] ? new_tag_word[32*index +: 32] : read_tag_word[32*index +: 32];
       sharer_word[16*index +: 16] <= forward_sharer[index] ? new_sharer_word[16*index +: 16] : read_sharer_word[16*index +: 16];
@@ -97,13 +109,13 @@ module sf_hazard (
   end
 
   // two copies of the victim, so that the data selects do not load the way choice
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     victim <= forward_tag[7] ? new_victim : plru_victim(read_pattern_word[62:56]);
     victim_select <= forward_tag[7] ? new_victim : plru_victim(read_pattern_word[62:56]);
   end
 
   // hit and parity merge with the first op of a pair
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     hit <= (read_hit & ~(way_onehot & {8{pair && new_changed}})) | (way_onehot & {8{pair && same_tag && new_holds}});
     parity_error <= |(read_parity_error & ~(way_onehot & {8{pair && new_tag_written}})) || (pair && new_tag_bad);
     pending <= pair && ((same_tag && new_pending) || (|(read_hit & way_onehot) && new_evicted));

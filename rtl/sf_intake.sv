@@ -23,6 +23,7 @@ module sf_intake #(
   localparam int FOLD_GROUPS = (36 + FOLD_BITS - 1) / FOLD_BITS;
 
   logic                        gated_clk;
+  logic                        data_clk;
   logic                        wake;
 
   logic                        ready;
@@ -96,10 +97,17 @@ module sf_intake #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (accept) begin
-      in_data <= req_data;
-    end
+  // The input word loads only on an accepted transfer. Its enable comes late from the port, so
+  // synthesis would keep it as a multiplexer, and the word would take every edge of the intake.
+  sf_clock_gate u_data_gate (
+    .clk         (gated_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    in_data <= req_data;
   end
 
   assign ev_request = in_valid;

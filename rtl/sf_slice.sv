@@ -43,6 +43,7 @@ module sf_slice #(
 
   logic                       cfg_mig_en;
   logic                       cfg_par_inject;
+  logic                       cfg_pat_inject;
   logic [1:0]                 cfg_threshold;
   logic                       config_needed;
 
@@ -127,6 +128,7 @@ module sf_slice #(
       .scan_en           (scan_en),
       .cfg_mig_en        (cfg_mig_en),
       .cfg_par_inject    (cfg_par_inject),
+      .cfg_pat_inject    (cfg_pat_inject),
       .cfg_threshold     (cfg_threshold),
       .push_valid        (push_valid[bank]),
       .push_data         (push_data),
@@ -190,6 +192,7 @@ module sf_slice #(
   sf_snoop_track #(.NUM_BANKS(NUM_BANKS)) u_snoop_track (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .srsp_valid (srsp_valid),
     .srsp_data  (srsp_data),
     .entry_live (entry_live),
@@ -216,6 +219,7 @@ module sf_slice #(
     .apb_pslverr       (apb_pslverr),
     .cfg_mig_en        (cfg_mig_en),
     .cfg_par_inject    (cfg_par_inject),
+    .cfg_pat_inject    (cfg_pat_inject),
     .cfg_threshold     (cfg_threshold),
     .config_needed     (config_needed),
     .ev_request        (ev_request),

@@ -3,6 +3,7 @@ module sf_snoop_track #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      srsp_valid,
   input  logic [15:0]               srsp_data,
@@ -15,6 +16,8 @@ module sf_snoop_track #(
   output logic                      ev_dropped
 );
 
+  logic        track_clk;
+  logic        track_enable;
   logic        response_valid;
   logic [15:0] response_data;
   logic [11:0] snoop_id;
@@ -22,9 +25,19 @@ module sf_snoop_track #(
   logic [2:0]  entry;
   logic        live;
 
+  // clock, open while a response or its results are in flight
+  assign track_enable = srsp_valid || response_valid || (|rsp_valid) || ev_dropped || !rst_n;
+
+  sf_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (track_enable),
+    .test_enable (scan_en),
+    .gated_clk   (track_clk)
+  );
+
   // response register
   // a synchronous reset drops every response that arrives while the core is in reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
     end else if (srsp_valid || response_valid) begin
@@ -32,7 +45,7 @@ module sf_snoop_track #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (srsp_valid) begin
       response_data <= srsp_data;
     end
@@ -54,7 +67,7 @@ module sf_snoop_track #(
   end
 
   // delivery to the bank
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     for (int index = 0; index < NUM_BANKS; index++) begin
       if (!rst_n) begin
         rsp_valid[index] <= 1'b0;
@@ -64,14 +77,14 @@ module sf_snoop_track #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (response_valid && live) begin
       rsp_entry <= entry;
       rsp_code <= response_data[3:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (!rst_n) begin
       ev_dropped <= 1'b0;
     end else if (response_valid || ev_dropped) begin

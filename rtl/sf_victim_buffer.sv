@@ -1,6 +1,7 @@
 module sf_victim_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        reserve,
   output logic        free_valid,
@@ -42,6 +43,8 @@ module sf_victim_buffer (
 
   localparam logic [3:0] RSP_DIRTY = 4'h2;
 
+  logic        state_clk;
+  logic        state_enable;
   logic [7:0]  valid;
   logic [7:0]  reserved;
   logic [7:0]  held;
@@ -60,6 +63,19 @@ module sf_victim_buffer (
   logic [7:0]  line_match;
   logic [2:0]  release_entry;
   logic [2:0]  op_entry;
+
+  // entry state clock
+  // An entry changes only on one of these events, a freed entry in the same cycle as the event
+  // that answered, released or issued it.
+  assign state_enable = fill || unreserve || count_valid || reserve || rsp_valid || release_take || op_take
+                      || !rst_n;
+
+  sf_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
 
   // entry state
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
@@ -98,7 +114,7 @@ module sf_victim_buffer (
     assign entry_live[entry] = valid[entry] && !done[entry] && !counted;
     assign line_match[entry] = valid[entry] && line[entry] == check_line;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge state_clk) begin
       if (!rst_n) begin
         valid[entry] <= 1'b0;
         reserved[entry] <= 1'b0;

@@ -11,3 +11,7 @@ signoff-1,bank rework,sign-off (route-3 rebuilt),+30.0,0,+8.4 (FF),0,0,52724,sig
 route-4,bank rework,GDS and views (final constraints),+26.3,0,+8.4 (FF),0,0,52729,signoff-2.rst
 signoff-3,bank rework,sign-off of route-4 (SIGNOFF PASS),+42.0,0,+8.4 (FF),0,0,52729,signoff-3.rst
 ir-2,route-4 netlist,GDS (grid halo at the SRAM stacks),+44.1,0,+7.2 (FF),0,0,52732,ir-2.rst
+gating-1,gates for hazard and set-valid (71363 cells),GDS,+34.0,0,+8.0 (FF),0,0,52851,power-2.rst
+gating-2,results gate (70173 cells),GDS,+52.8,0,+7.4 (FF),0,0,52683,power-2.rst
+gating-3,entry-state and input-word gates (70611 cells),GDS,+28.3,0,+8.3 (FF),0,0,52655,power-2.rst
+gating-4,gating-3 with root gates at the clock pin,GDS,+17.2,0,+8.1 (FF),0,0,52646,power-2.rst
