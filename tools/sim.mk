@@ -50,3 +50,28 @@ $(SIM_DIR)/scan/sim.pass: $(SIM_DIR)/scan/chains.txt $(EQUIV_DIR)/netlists/3_sca
 .PHONY: reset-x scan-shift
 reset-x: $(SIM_DIR)/reset_x_rtl/sim.pass $(SIM_DIR)/reset_x_synth/sim.pass
 scan-shift: $(SIM_DIR)/scan/sim.pass
+
+# SRAM enables over the idle, quarter-load and full-load runs, and the migratory run for its
+# pattern ops, with the monitor bound into the bench
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SRAM_ENABLE_DIR = $(SIM_DIR)/sram_enables
+SRAM_ENABLE_RUNS = idle quarter workload migratory
+REPORT_DIR ?= build/reports
+
+$(SRAM_ENABLE_DIR)/%/sim.pass: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/sf_sram_monitor.sv
+	$(call sim_run,$(@D),sf_slice_tb,$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/sf_sram_monitor.sv,+test=$* +sram_trace=$(@D)/trace.txt,BENCH PASS)
+
+$(SRAM_ENABLE_DIR)/cases.pass: scripts/sram_enables.py scripts/test_sram_enables.py $(wildcard tests/cases/sram_enables_*.txt)
+	@mkdir -p $(@D)
+	python3 scripts/test_sram_enables.py > $@.log || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+$(REPORT_DIR)/sram_enables.txt: $(SRAM_ENABLE_DIR)/cases.pass $(foreach run,$(SRAM_ENABLE_RUNS),$(SRAM_ENABLE_DIR)/$(run)/sim.pass)
+	@mkdir -p $(@D)
+	python3 scripts/sram_enables.py $(foreach run,$(SRAM_ENABLE_RUNS),$(run)=$(SRAM_ENABLE_DIR)/$(run)/trace.txt) \
+		--report $@.new > $(SRAM_ENABLE_DIR)/check.log || { cat $(SRAM_ENABLE_DIR)/check.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	tail -1 $@
+
+.PHONY: sram-enables
+sram-enables: $(REPORT_DIR)/sram_enables.txt
