@@ -9,6 +9,7 @@ include scripts/grid.mk
 include scripts/handoff.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tb/proof/proof.mk
 include models/model.mk
 
 SIGNOFF_CONFIG = signoff/sf_slice.toml
@@ -19,7 +20,7 @@ SIGNOFF_OUT = build/signoff
 all: place picture
 
 # checks run at every landing
-CI_STEPS = signoff-function route-gate equiv-synth equiv-5_route check-floorplan signoff-early reset-x scan-shift
+CI_STEPS = signoff-function route-gate equiv-synth equiv-5_route check-floorplan macro-straps signoff-early reset-x scan-shift sram-enables
 
 ci: $(CI_STEPS)
 
@@ -45,7 +46,7 @@ FINAL_LAYOUT = TARGET_DB=$(FLOW_DIR)/6_final.odb TARGET_DEF=$(FLOW_DIR)/6_final.
 	TARGET_STAGE="routed design $(FLOW_DIR)/6_final, extracted parasitics"
 
 # the project's own scripts on the final layout
-FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map reset-x scan-shift equiv-6_final
+FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map sram-enables reset-x scan-shift equiv-6_final
 
 .PHONY: final-checks
 final-checks: $(FINAL_CHECKS)

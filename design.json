@@ -67,7 +67,7 @@
       "+test=same_set",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb",
+      "+test=apb +pattern_upset_set=7e +pattern_upset_write=3",
       "+test=backpressure",
       "+test=random +seed=3",
       "+test=replay"

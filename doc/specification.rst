@@ -417,16 +417,24 @@ line ever has two writers and that every read sees the last write.
 Run              Covers
 ================ ==============================================================================
 ``workload``     full load, back-to-back requests over all banks; prints
-                 ``FIGURE throughput_per_cycle`` and gives the full-load activity
+                 ``FIGURE throughput_per_cycle`` and gives the full-load activity; SRAM
+                 enable check
 ``latency``      uncontended requests; prints ``FIGURE grant_latency_cycles``
-``quarter``      one request every four cycles, activity for the quarter-load ratio
-``idle``         no traffic, activity for the idle ratio; checks that no SRAM enable rises
-``migratory``    detection, prediction, tracked snoops, promotion and demotion, thresholds 1 to 3
-``same_set``     same-set pairs, pattern ops paired with lookups, evictions within pairs
+``quarter``      one request every four cycles, activity for the quarter-load ratio; SRAM
+                 enable check
+``idle``         no traffic, activity for the idle ratio; no output may move, and the SRAM
+                 enable check (``make sram-enables``) must find no enable
+``migratory``    detection, prediction, tracked snoops, promotion and demotion, thresholds 1 to
+                 3; SRAM enable check with pattern ops
+``same_set``     same-set pairs, pattern ops paired with lookups, evictions within pairs, a
+                 migratory line whose last holder leaves while its set is looked up
 ``core_reset``   core reset alone in mid-traffic, a short reset, an access in the first cycle
                  after it, APB accesses during it, a late response
 ``apb_reset``    APB reset alone in mid-traffic, after one and after two writes
-``apb``          every register, wait states, pslverr, PAR_INJECT and Error grants
+``apb``          every register, wait states, pslverr, PAR_INJECT and Error grants,
+                 PAT_INJECT, and a pattern word that the SRAM model stores with a flipped bit
+                 (``+pattern_upset_set``, ``+pattern_upset_write``), read alone and then by a
+                 same-set pair
 ``backpressure`` ``snp_ready`` held low, full victim buffers, reused transaction IDs
 ``random``       random traffic and delays
 ``replay``       directed cases from ``tests/cases``

@@ -224,6 +224,7 @@ package sf_ref_pkg;
     // configuration as the core domain holds it
     bit cfg_mig_en;
     bit cfg_par_inject;
+    bit cfg_pat_inject;
     bit [1:0] cfg_threshold;
 
     // directory
@@ -235,6 +236,13 @@ package sf_ref_pkg;
     bit dir_migratory[8][256][8];
     bit dir_bad_parity[8][256][8];
     bit [6:0] dir_plru[8][256];
+    bit dir_pattern_bad[8][256];
+
+    // Pattern macro writes since time 0, counted as the macro model counts them for its
+    // error injection, which stores the chosen write to the chosen set with bit 0 inverted.
+    int pattern_writes[8][256];
+    int upset_set;
+    int upset_write;
 
     // requests and expected outputs
     sf_request waiting[8][$];
@@ -248,6 +256,9 @@ package sf_ref_pkg;
 
     longint counters[NUM_COUNTERS];
     bit status_tag_parity;
+
+    // pattern ops of each bank since time 0, kept over core resets
+    longint pattern_ops[8];
     longint latency_max;
 
     function new(int banks);
@@ -255,7 +266,12 @@ package sf_ref_pkg;
       verbose = 0;
       cfg_mig_en = 1;
       cfg_par_inject = 0;
+      cfg_pat_inject = 0;
       cfg_threshold = 2;
+      foreach (pattern_ops[b]) pattern_ops[b] = 0;
+      foreach (pattern_writes[b, s]) pattern_writes[b][s] = 0;
+      upset_set = -1;
+      upset_write = 0;
       reset();
     endfunction
 
@@ -264,6 +280,7 @@ package sf_ref_pkg;
       for (int b = 0; b < 8; b++) begin
         for (int s = 0; s < 256; s++) begin
           dir_plru[b][s] = '0;
+          dir_pattern_bad[b][s] = 1'b0;
           for (int w = 0; w < 8; w++) begin
             dir_tag[b][s][w] = '0;
             dir_state[b][s][w] = ST_INVALID;
@@ -287,9 +304,10 @@ package sf_ref_pkg;
       status_tag_parity = 1'b0;
     endfunction
 
-    function void set_config(bit mig_en, bit par_inject, bit [1:0] threshold);
+    function void set_config(bit mig_en, bit par_inject, bit pat_inject, bit [1:0] threshold);
       cfg_mig_en = mig_en;
       cfg_par_inject = par_inject;
+      cfg_pat_inject = pat_inject;
       cfg_threshold = threshold;
     endfunction
 
@@ -349,6 +367,10 @@ package sf_ref_pkg;
       bit [15:0] me;
       bit [7:0] opcode;
       bit [2:0] old_state;
+      bit [3:0] last[8];
+      bit [1:0] confidence[8];
+      bit migratory[8];
+      bit [6:0] plru;
 
       result = '{default: 0};
       result.way = -1;
@@ -375,7 +397,15 @@ package sf_ref_pkg;
       for (int w = 0; w < 8; w++) begin
         if (dir_state[b][s][w] != ST_INVALID && dir_tag[b][s][w] == tag) hit = w;
       end
-      result.plru = dir_plru[b][s];
+
+      // a pattern word with bad parity reads as zero fields and a zero pseudo-LRU
+      for (int w = 0; w < 8; w++) begin
+        last[w] = dir_pattern_bad[b][s] ? 4'd0 : dir_last[b][s][w];
+        confidence[w] = dir_pattern_bad[b][s] ? 2'd0 : dir_confidence[b][s][w];
+        migratory[w] = dir_pattern_bad[b][s] ? 1'b0 : dir_migratory[b][s][w];
+      end
+      plru = dir_pattern_bad[b][s] ? 7'd0 : dir_plru[b][s];
+      result.plru = plru;
 
       // evict and write-back
       if (request.opcode == OP_EVICT || request.opcode == OP_WRITE_BACK) begin
@@ -387,9 +417,9 @@ package sf_ref_pkg;
           result.sharers = dir_sharers[b][s][hit] & ~me;
           result.state = (result.sharers == 0) ? ST_INVALID : dir_state[b][s][hit];
           result.tag_changed = result.state != dir_state[b][s][hit];
-          result.last = dir_last[b][s][hit];
-          result.confidence = dir_confidence[b][s][hit];
-          result.migratory = dir_migratory[b][s][hit];
+          result.last = last[hit];
+          result.confidence = confidence[hit];
+          result.migratory = migratory[hit];
         end
         return result;
       end
@@ -402,7 +432,7 @@ package sf_ref_pkg;
       if (hit < 0) begin
         way = -1;
         for (int w = 7; w >= 0; w--) if (dir_state[b][s][w] == ST_INVALID) way = w;
-        if (way < 0) way = plru_victim(dir_plru[b][s]);
+        if (way < 0) way = plru_victim(plru);
         if (dir_state[b][s][way] != ST_INVALID) begin
           result.snoop = 1;
           result.snp_opcode = SNP_BACK_INV;
@@ -417,7 +447,7 @@ package sf_ref_pkg;
         result.sharers = me;
         result.last = request.core;
         result.code = GNT_EXCLUSIVE;
-        result.plru = plru_touch(dir_plru[b][s], way);
+        result.plru = plru_touch(plru, way);
         return result;
       end
 
@@ -429,8 +459,8 @@ package sf_ref_pkg;
       result.tag = tag;
       result.state = old_state;
       result.sharers = dir_sharers[b][s][hit];
-      result.confidence = dir_confidence[b][s][hit];
-      result.migratory = dir_migratory[b][s][hit];
+      result.confidence = confidence[hit];
+      result.migratory = migratory[hit];
       result.last = request.core;
 
       if (opcode == OP_READ_SHARED) begin
@@ -449,7 +479,7 @@ package sf_ref_pkg;
           result.sharers = others | me;
           result.code = GNT_SHARED;
           result.held = 1;
-        end else if (dir_migratory[b][s][hit] && cfg_mig_en) begin
+        end else if (migratory[hit] && cfg_mig_en) begin
           result.snoop = 1;
           result.snp_opcode = SNP_INVALID;
           result.snp_target = others;
@@ -468,7 +498,7 @@ package sf_ref_pkg;
           result.held = 1;
         end
       end else begin
-        if (opcode == OP_CLEAN_UNIQUE && old_state == ST_SHARED_AFTER_WRITE && dir_last[b][s][hit] == request.core) begin
+        if (opcode == OP_CLEAN_UNIQUE && old_state == ST_SHARED_AFTER_WRITE && last[hit] == request.core) begin
           if (result.confidence != 2'd3) result.confidence = result.confidence + 2'd1;
           if (result.confidence >= cfg_threshold && cfg_threshold != 0) result.migratory = 1;
         end
@@ -486,7 +516,7 @@ package sf_ref_pkg;
       if (result.snoop) result.snp_addr = request.addr;
       result.tracked = result.snoop && old_state == ST_MIGRATORY;
       result.tag_changed = result.state != old_state;
-      result.plru = plru_touch(dir_plru[b][s], hit);
+      result.plru = plru_touch(plru, hit);
       return result;
     endfunction
 
@@ -497,7 +527,10 @@ package sf_ref_pkg;
       b = request.bank;
       s = int'(request.addr[11:4]);
       w = result.way;
-      if (result.lookup) dir_plru[b][s] = result.plru;
+      if (result.lookup) begin
+        dir_plru[b][s] = result.plru;
+        pattern_written(b, s);
+      end
       if (w < 0 || !result.write_way) return;
       dir_tag[b][s][w] = result.tag;
       dir_state[b][s][w] = result.state;
@@ -506,6 +539,27 @@ package sf_ref_pkg;
       dir_confidence[b][s][w] = result.confidence;
       dir_migratory[b][s][w] = result.migratory;
       if (result.tag_changed) dir_bad_parity[b][s][w] = cfg_par_inject;
+    endfunction
+
+    // The stored fields are cleared when a bad word is read. This matches the slice while the
+    // word stays bad, because it reads as zeros until an op writes it back from those zeros.
+    // Pairs are not modelled: the second op of a same-set pair takes the first op's word with
+    // its true parity, so a bad word that the first op left in place (an Evict, a Retry, or
+    // PAT_INJECT) would be counted here once too often. Directed cases keep such pairs apart.
+    function void pattern_read(int b, int s);
+      if (!dir_pattern_bad[b][s]) return;
+      counters[CNT_PATTERN_PARITY]++;
+      dir_plru[b][s] = '0;
+      for (int w = 0; w < 8; w++) begin
+        dir_last[b][s][w] = '0;
+        dir_confidence[b][s][w] = '0;
+        dir_migratory[b][s][w] = 1'b0;
+      end
+    endfunction
+
+    function void pattern_written(int b, int s);
+      pattern_writes[b][s]++;
+      dir_pattern_bad[b][s] = cfg_pat_inject || (s == upset_set && pattern_writes[b][s] == upset_write);
     endfunction
 
     function bit same_line(bit [39:0] a, bit [39:0] b);
@@ -557,6 +611,7 @@ package sf_ref_pkg;
       request = waiting[b].pop_front();
       result = evaluate(request);
       retry_window(request, result, cycle, required, allowed);
+      if (!result.opcode_error) pattern_read(b, int'(request.addr[11:4]));
 
       retry = required;
       if (allowed && !required) begin
@@ -813,9 +868,12 @@ package sf_ref_pkg;
       s = entry.set;
       w = entry.way;
       dirty = entry.last_code == RSP_DIRTY;
+      pattern_ops[b]++;
       if (dirty) counters[CNT_PROMOTE]++;
       else counters[CNT_DEMOTE]++;
+      pattern_read(b, s);
       if (dir_state[b][s][w] == ST_INVALID || dir_tag[b][s][w] != entry.tag) return;
+      pattern_written(b, s);
       if (dirty) begin
         if (dir_confidence[b][s][w] != 2'd3) dir_confidence[b][s][w]++;
         if (dir_confidence[b][s][w] >= cfg_threshold && cfg_threshold != 0) dir_migratory[b][s][w] = 1;

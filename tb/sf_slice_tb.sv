@@ -324,6 +324,7 @@ module sf_slice_tb;
   // shadow of what the APB side holds
   bit shadow_mig_en;
   bit shadow_par_inject;
+  bit shadow_pat_inject;
   bit [1:0] shadow_threshold;
 
   task automatic apb_write(bit [11:0] addr, bit [31:0] data, bit expect_error = 1'b0);
@@ -338,10 +339,11 @@ module sf_slice_tb;
     if (addr == REG_CTRL) begin
       shadow_mig_en = data[0];
       shadow_par_inject = data[1];
+      shadow_pat_inject = data[2];
     end
     if (addr == REG_THRESHOLD) shadow_threshold = data[1:0];
     if (!error && addr == REG_STATUS && data[0]) model.status_tag_parity = 1'b0;
-    model.set_config(shadow_mig_en, shadow_par_inject, shadow_threshold);
+    model.set_config(shadow_mig_en, shadow_par_inject, shadow_pat_inject, shadow_threshold);
   endtask
 
   // up to two wait states are allowed while the APB reset synchronizer releases
@@ -367,7 +369,7 @@ module sf_slice_tb;
 
   function automatic bit [31:0] model_register(bit [11:0] addr);
     if (addr == REG_ID) return {20'h0, 4'(num_banks), 8'h5f};
-    if (addr == REG_CTRL) return {30'h0, shadow_par_inject, shadow_mig_en};
+    if (addr == REG_CTRL) return {29'h0, shadow_pat_inject, shadow_par_inject, shadow_mig_en};
     if (addr == REG_THRESHOLD) return {30'h0, shadow_threshold};
     if (addr == REG_STATUS) return {31'h0, model.status_tag_parity};
     if (addr >= REG_COUNTERS && addr < REG_COUNTERS + 4 * NUM_COUNTERS)
@@ -426,8 +428,9 @@ module sf_slice_tb;
     apb_release_time = $realtime;
     shadow_mig_en = 1'b1;
     shadow_par_inject = 1'b0;
+    shadow_pat_inject = 1'b0;
     shadow_threshold = 2'd2;
-    model.set_config(shadow_mig_en, shadow_par_inject, shadow_threshold);
+    model.set_config(shadow_mig_en, shadow_par_inject, shadow_pat_inject, shadow_threshold);
   endtask
 
   task automatic start_up();
@@ -447,6 +450,7 @@ module sf_slice_tb;
     scan_in = '0;
     shadow_mig_en = 1'b1;
     shadow_par_inject = 1'b0;
+    shadow_pat_inject = 1'b0;
     shadow_threshold = 2'd2;
     repeat (6) @(posedge pclk);
     #2.5;
@@ -605,6 +609,9 @@ module sf_slice_tb;
     void'($value$plusargs("seed=%d", seed));
     model = new(8);
     cores = new(seed);
+    if ($value$plusargs("pattern_upset_set=%h", model.upset_set) &&
+        !$value$plusargs("pattern_upset_write=%d", model.upset_write))
+      model.upset_write = 1;
     if ($test$plusargs("verbose")) begin
       model.verbose = 1;
       cores.verbose = 1;
@@ -639,10 +646,10 @@ module sf_slice_tb;
 
     stop_traffic($sformatf("end of %s", test));
     check_registers($sformatf("end of %s", test));
-    $display("counters: request %0d error %0d retry %0d migratory %0d demote %0d promote %0d snoop %0d dropped %0d",
+    $display("counters: request %0d error %0d retry %0d migratory %0d demote %0d promote %0d snoop %0d dropped %0d pattern parity %0d",
              model.counters[CNT_REQUEST], model.counters[CNT_ERROR], model.counters[CNT_RETRY],
              model.counters[CNT_MIGRATORY], model.counters[CNT_DEMOTE], model.counters[CNT_PROMOTE],
-             model.counters[CNT_SNOOP], model.counters[CNT_DROPPED]);
+             model.counters[CNT_SNOOP], model.counters[CNT_DROPPED], model.counters[CNT_PATTERN_PARITY]);
     $display("FIGURE ready_recovery_ns %0.1f", ready_recovery_max_ns);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
@@ -755,6 +762,7 @@ module sf_slice_tb;
     run_sequence("tests/cases/same_set_stale_demotion.hex", 12);
     run_each_bank("tests/cases/same_set_evict_pairs.hex");
     run_each_bank("tests/cases/same_set_line_pairs.hex");
+    run_each_bank("tests/cases/same_set_migratory_leaves.hex");
 
     // back-to-back requests to one set in each bank, more lines than ways
     traffic_set_base = 200;
@@ -795,6 +803,9 @@ module sf_slice_tb;
   task automatic run_apb();
     run_sequence("tests/cases/apb_access.hex", 1);
     run_each_bank("tests/cases/parity_and_opcodes.hex");
+    run_each_bank("tests/cases/pattern_parity_inject.hex");
+    if (model.upset_set < 0) bench_fail("the apb run needs +pattern_upset_set and +pattern_upset_write");
+    run_each_bank("tests/cases/pattern_parity_upset.hex");
   endtask
 
   task automatic run_backpressure();
