@@ -46,7 +46,7 @@ FINAL_LAYOUT = TARGET_DB=$(FLOW_DIR)/6_final.odb TARGET_DEF=$(FLOW_DIR)/6_final.
 	TARGET_STAGE="routed design $(FLOW_DIR)/6_final, extracted parasitics"
 
 # the project's own scripts on the final layout
-FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map sram-enables reset-x scan-shift equiv-6_final
+FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map reset-x scan-shift equiv-6_final
 
 .PHONY: final-checks
 final-checks: $(FINAL_CHECKS)

@@ -34,7 +34,7 @@ include tools/activity.mk
 
 .PHONY: targets power-ratios gating vt ir-scaled activity check-targets
 
-targets: power-ratios gating vt ir-scaled
+targets: power-ratios gating vt ir-scaled sram-enables
 
 # netlist of the layout
 $(TARGET_NETLIST): $(TARGET_DB)
