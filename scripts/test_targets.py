@@ -40,17 +40,19 @@ def logic_clock(netlist, out):
 
 
 def slvt_swap(netlist, percent, out):
+    # only cells that carry logic are swapped, since the report leaves taps, fill and decaps out
     text = netlist.read_text()
-    total = len(re.findall(r"_ASAP7_75t_L\b", text))
+    logic = re.compile(r"\b(?!TAPCELL|FILLER|DECAP)(\w+?)_ASAP7_75t_L\b")
+    total = len(logic.findall(text))
     limit = total * percent // 100
     count = 0
 
     def swap(match):
         nonlocal count
         count += 1
-        return "_ASAP7_75t_SL" if count <= limit else match.group(0)
+        return f"{match.group(1)}_ASAP7_75t_SL" if count <= limit else match.group(0)
 
-    out.write_text(re.sub(r"_ASAP7_75t_L\b", swap, text))
+    out.write_text(logic.sub(swap, text))
 
 
 def copy_run(source, target):
