@@ -107,3 +107,34 @@ The directed cases named in the last column are in ``tests/cases``, in the forma
 request that needs one is retried, but the exact pair of the R2-4 case (seven entries taken, then
 two evicting misses in consecutive slots) is played only by the pipeline model and its replayed
 case.
+
+Closure findings
+----------------
+
+After the first whole sign-off, the block was read again as a production block. Each finding is
+listed with its fix and the run that shows it.
+
+====== ============================================== ============================================== ==========================
+Case   Finding                                        Fix                                            Covered by
+====== ============================================== ============================================== ==========================
+C-1    The die followed the synthesized area, so      The core size of the freeze is a flow setting  the outline goal of the
+       every netlist change moved the outline.        (364.338 x 226.800 um).                        sign-off run
+C-2    VSS dropped 2.61% and VDD 1.26% at 1.25 times  The macro grid's halo is 0.4 um above and      ir-2; ``make ir-scaled``
+       full load on equal grids. The halo kept the    below a macro, so the core straps reach the    and ``make ir-map``
+       core straps off the top rail of the south      rail.
+       strip, a VSS rail with 25 via stacks against
+       68 on the VDD rail below it.
+C-3    84 SRAM supply shapes had no via, because a    Same halo fix. ``make macro-straps`` counts    ir-2; ``make macro-straps``
+       macro's halo reached over the next macro of    the unreached shapes per macro and fails on
+       its stack.                                     any.
+C-4    Quarter-load power had 0.3 points of margin;   The wide registers and the results of a bank   power-2 (gating-1 to
+       a bank gate stayed open about five cycles per  have gates that open once per op or event,     gating-4)
+       op, and its flops took each edge.              and the pipeline gate is open from push to
+                                                      UPD (R3, R4). 1.0 point of margin is left.
+C-5    Only the idle half of the SRAM enable target   A pin monitor and ``make sram-enables`` check  ``make sram-enables``
+       was checked.                                   every enable against the ops of its bank in
+                                                      four runs.
+C-6    Two mutants survived, and pattern parity was   A same-set case for ``holds``, pattern errors  ``same_set``, ``apb``;
+       never exercised.                               made through the SRAM model and PAT_INJECT,    ``make mutant-proof``
+                                                      and a proof for the lost reset.
+====== ============================================== ============================================== ==========================

@@ -1,104 +1,303 @@
 Integration
 ===========
 
-``sf_slice`` is a hard block of about 361 x 226 um with 24 SRAM macros placed flat. A cluster's
-snoop filter places 16 of them, and the chip 64. The interface document gives the port behaviour.
-These notes give what the chip team needs to place, clock, power and time the block.
+``sf_slice`` is a hard block of 366.498 x 228.960 um with its 24 SRAM macros placed flat. A
+cluster's snoop filter places 16 slices and the chip 64. The interface document gives what is seen
+at the ports. This document gives what the chip team needs to place, clock, power, time and test
+the block.
+
+Every figure names the run that made it. Route-5 is the final layout, rebuilt from a clean clone
+by ``make signoff`` (``build/flow/6_final`` with the extraction of its ECO stage), and signoff-4 is
+the whole sign-off run on it, recorded in ``runs/``. Figures marked as estimates rest on the SRAMs'
+typical-only views.
+
+Hand-off package
+----------------
+
+``make handoff`` builds the final layout, its views and its measurements and copies them to
+``build/handoff``, with a manifest that lists each file's size, SHA-256, the stage that made it, the
+layout run and the commit, and says whether the work tree was clean. It fails when any file cannot
+be made or is empty. ``HANDOFF_DIR`` moves the package and ``HANDOFF_RUN`` names the run in the
+manifest.
+
+=================== ============================================ ==================================
+Folder              Content                                      Made by
+=================== ============================================ ==================================
+``gds``             merged layout with the standard cells in     final stage
+                    full and each SRAM as an empty cell named
+                    after its macro
+``lef``             abstract with the pins, obstructions on M1   views
+                    to M9 over the whole outline, and VDD and
+                    VSS on M9
+``lib``             timing model at SS, FF and TT, and the clock views, one corner a session
+                    arrival at the port registers of each corner
+``netlist``         Verilog of the layout without taps, fill and views
+                    decaps
+``spef``            extracted parasitics of the layout, one set  views
+                    for every corner
+``sdc``             constraints of the ``func`` and ``shift``    ``constraints/`` as checked out
+                    modes
+``power``           power of the idle, quarter-load and          power runs and grouping
+                    full-load runs by group, each with its
+                    activity file and the testbench window that
+                    the activity covers, and the ratios
+``ir``              static drop maps of VDD and VSS at 1.25      drop map stage
+                    times full load, their worst points and
+                    data
+=================== ============================================ ==================================
+
+The timing models are written from the extracted wires, with the constraints' 5% derates and
+without ``set_driving_cell``. Both constraint files source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which returns the mean clock arrival at the block's port registers. A parent
+that times with these files needs that procedure or its own equivalent.
+
+Pins
+----
+
+Every signal pin is placed on the south or the west edge. None is on the north or east edge, so
+slices can abut there, and a mirrored slice carries its west pins on the east. Positions are pin
+centres in um from the lower left corner of the die, from the routed DEF of route-5. Buses run
+from bit 0 at the lowest coordinate upwards, one bit per pitch.
+
+======================== ===== ===== ====== ======= ================= ===========
+Pins                     Dir   Bits  Edge   Layer   Position um       Pitch um
+======================== ===== ===== ====== ======= ================= ===========
+``srsp_data[15:0]``      in    16    south  M5      x 167.340-170.220 0.192
+``srsp_valid``           in    1     south  M5      x 170.412
+``req_data[63:0]``       in    64    south  M5      x 170.604-182.700 0.192
+``req_ready``            out   1     south  M5      x 182.892
+``req_valid``            in    1     south  M5      x 183.084
+``clk``                  in    1     south  M5      x 183.276
+``rst_n``                in    1     south  M5      x 183.468
+``gnt_data[15:0]``       out   16    south  M5      x 183.660-186.540 0.192
+``gnt_valid``            out   1     south  M5      x 186.732
+``snp_addr[39:0]``       out   40    south  M5      x 186.924-194.412 0.192
+``snp_opcode[1:0]``      out   2     south  M5      x 194.604-194.796 0.192
+``snp_ready``            in    1     south  M5      x 194.988
+``snp_target[15:0]``     out   16    south  M5      x 195.180-198.060 0.192
+``snp_txn_id[11:0]``     out   12    south  M5      x 198.252-200.364 0.192
+``snp_valid``            out   1     south  M5      x 200.556
+``scan_en``              in    1     west   M6      y 2.128
+``scan_in[15:0]``        in    16    west   M6      y 2.384-6.224     0.256
+``scan_out[15:0]``       out   16    west   M6      y 6.480-10.320    0.256
+``pclk``                 in    1     west   M6      y 10.576
+``presetn``              in    1     west   M6      y 10.832
+``apb_paddr[11:0]``      in    12    west   M6      y 11.088-13.904   0.256
+``apb_penable``          in    1     west   M6      y 14.160
+``apb_prdata[31:0]``     out   32    west   M6      y 14.416-22.352   0.256
+``apb_pready``           out   1     west   M6      y 22.608
+``apb_psel``             in    1     west   M6      y 22.864
+``apb_pslverr``          out   1     west   M6      y 23.120
+``apb_pwdata[31:0]``     in    32    west   M6      y 23.376-31.312   0.256
+``apb_pwrite``           in    1     west   M6      y 31.568
+======================== ===== ===== ====== ======= ================= ===========
+
+South pins are 0.024 x 0.084 um on M5 at y = 0.042, and west pins 0.070 x 0.032 um on M6 at
+x = 0.035. The south pins sit at the foot of the spine, which faces the mesh stop.
+
+Floorplan and keep-outs
+-----------------------
+
+The core is 364.338 x 226.800 um, inset 1.08 um from the die on every side. Signals inside the block
+route on M2 to M7, and M8 and M9 carry only the power grid. The abstract obstructs M1 to M9 over
+the whole outline, so the parent routes no signal over the block and reaches the pins from outside
+the south and west edges. The parent must leave room for its pin access on M5 along the south edge
+and on M6 along the west edge. The macro halos and taps lie inside the core, so the block needs no
+keep-out in the parent beyond its own outline.
 
 Clocks
 ------
 
-``clk`` is the core clock at 1.2 GHz (833.3 ps). The block's tree must be fed by a parent tree
-balanced to 380 ps of insertion delay at SS with at most 60 ps of skew, because the mesh stop and
-the neighbouring slices flop these ports off a tree of that figure. The clock pin is on the south
-edge at the spine. Every clock gate in the block sits inside the 380 ps, so the parent sees one
-sink.
+``clk`` is the core clock, 1.2 GHz (833.3 ps), entering at the south pin beside ``rst_n``. It runs
+north in the spine and into the four channels, where each bank's pipeline and results gates start
+the bank's trees. A second level of gates, written or inferred by synthesis, lies below them, and
+every gate sits inside the insertion delay that the parent sees. The specification lists every
+gate with its clock and enable. ``pclk`` is the APB clock, 100 MHz, asynchronous to ``clk`` in
+functional mode, with every crossing inside the block.
 
-``pclk`` is the APB clock at 100 MHz from the system management fabric. It is asynchronous to
-``clk`` in functional mode, and all crossings between the two are inside the block. In shift mode
-both clocks have a 10 ns period and are timed together, and ``scan_en`` forces every clock gate on.
+The specification's limits are 380 ps of insertion delay and 60 ps of skew at SS, because the mesh
+stop and the neighbouring slices flop these ports off a tree balanced to that figure.
 
-Resets
-------
+=============================================== =========== =========== =======================
+Figure (``clk``)                                SS          FF          Run
+=============================================== =========== =========== =======================
+insertion delay, latest of 17,050 sinks         300.2 ps    185.5 ps    route-5, routed stage
+skew, every sink, SRAM clock pins included      51.3 ps     35.4 ps     route-5, routed stage
+port registers, earliest to latest arrival      221.9-242.1 140.2-157.6 route-5 views
+                                                ps          ps
+spread at the port registers                    20.2 ps     17.4 ps     route-5 views
+clock latency, sign-off                         252.2 ps                signoff-4
+skew, sign-off                                  48.6 ps                 signoff-4
+skew at the port registers, sign-off            27.2 ps                 signoff-4
+=============================================== =========== =========== =======================
 
-``rst_n`` and ``presetn`` are active low, asserted asynchronously and released through a
-synchronizer in the block. Each reset must be held for at least four cycles of its own clock. The
-two may be asserted and released in any order.
-
-A core reset alone clears the directory. Before ``rst_n`` falls, the cluster must flush every line
-that this slice tracks from the cores' caches, and every response to a snoop that the slice sent
-must arrive before ``rst_n`` rises again. A response that arrives later is dropped and counted in
-CNT_DROPPED, and the cores must not rely on it. After the release, ``req_ready`` stays low until the
-APB side has sent the configuration again, which takes a few ``pclk`` cycles. The mesh stop must
-not assume that ``req_ready`` rises a fixed time after ``rst_n``.
-
-An APB reset alone only restores CTRL and THRESHOLD to their defaults. Core traffic goes on.
+The port-register arrivals are late arrivals of the rising edge with the 5% derate, from the
+``port_clock`` files of the views. At TT they lie between 169.2 and 186.2 ps. The ``pclk`` port
+registers of the APB port see 83.4 to 87.0 ps at SS and 54.1 to 56.7 ps at FF. The parent balances
+its tree to the mean of the ``clk`` figures, since the budgets below count from that mean.
 
 Port budgets
 ------------
 
-Budgets are given against the mean clock arrival at the block's port registers. Inside the block
-each port has a register beside its pin.
+A budget is the time that the parent may use outside the block. It counts from the mean clock
+arrival at the block's port registers, which ``at_mean_arrival`` gives, and every port has a
+register beside its pin. Hold budgets are 0 ps. Setup uncertainty is 25 ps and hold uncertainty
+8 ps, and hold is checked at SS and FF.
 
-===================================== ========== ============== ==================================
-Interface                             Clock      Budget outside Remark
-===================================== ========== ============== ==================================
-``req_valid``, ``req_data``           ``clk``    300 ps         adjacent mesh stop
-``req_ready``                         ``clk``    300 ps         register ANDed with the reset
-``gnt_valid``, ``gnt_data``           ``clk``    330 ps
-``snp_*`` out, ``snp_ready`` in       ``clk``    420 ps         far side of the cluster
-``srsp_valid``, ``srsp_data``         ``clk``    420 ps
-``apb_*``                             ``pclk``   4.5 ns
-``scan_*``                            shift      half the shift cycle
-===================================== ========== ============== ==================================
+=================================================== ========= ================= =================
+Ports                                               Clock     ``func`` budget   ``shift`` budget
+=================================================== ========= ================= =================
+``req_valid``, ``req_data`` in                      ``clk``   300 ps            5 ns
+``req_ready`` out                                   ``clk``   300 ps            5 ns
+``gnt_valid``, ``gnt_data`` out                     ``clk``   330 ps            5 ns
+``snp_*`` out                                       ``clk``   420 ps            5 ns
+``snp_ready``, ``srsp_valid``, ``srsp_data`` in     ``clk``   420 ps            5 ns
+``apb_*`` in and out                                ``pclk``  4.5 ns            5 ns
+``scan_in`` in, ``scan_out[14:0]`` out              ``clk``   416 ps            5 ns
+``scan_out[15]`` out                                ``pclk``  5 ns              5 ns
+``scan_en`` in                                      ``clk``   held at 0         5 ns
+``rst_n``                                           ``clk``   833.3 ps, max     held at 1
+                                                              delay
+``presetn``                                         ``pclk``  10 ns, max delay  held at 1
+=================================================== ========= ================= =================
 
-Setup uncertainty is 25 ps and hold uncertainty 8 ps. Hold is checked at SS and FF. ``req_ready``
+The scan ports are idle in ``func`` and carry half the core cycle there. ``scan_out[15]`` counts from
+``pclk`` in ``func``, because its chain ends on APB-side flops behind the lockup latch. ``req_ready``
 also falls through the asynchronous clear of the reset synchronizer in the cycle in which ``rst_n``
-falls, so the mesh stop must treat that falling edge as asynchronous.
+falls, so the mesh stop must treat that falling edge as asynchronous. In ``shift`` both clocks run
+at 10 ns with one phase and are timed together.
 
-Placement of the ports
-----------------------
+The sign-off run signoff-4 met these budgets with +50.3 ps of setup slack at SS and +208.2 ps at
+FF in ``func``, and +17.4 ps of hold slack at SS and +7.9 ps at FF over both modes.
 
-The request, grant, snoop and snoop response ports are on the south edge, facing the mesh stop,
-around the spine and the ends of the channels. ``clk`` and ``rst_n`` are on the south edge at the
-spine. The APB ports, ``pclk``, ``presetn``, ``scan_en``, ``scan_in`` and ``scan_out`` are on the
-west edge. South pins are on M5 and west pins on M6, and no pin is on the north or east edge. Slices can therefore abut
-on their north and east sides, and a mirrored slice puts its west pins on the east.
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is active low, asserted
+asynchronously and released through a two-flop synchronizer in its own domain, and each must be
+held for at least four cycles of its own clock. The two may be asserted and released in any order.
+
+============== =============================================== ==============================================
+Reset alone    At the ports while asserted                     After the release
+============== =============================================== ==============================================
+``rst_n``      ``req_ready`` falls in the cycle in which       ``req_ready`` stays low until the APB side has
+               ``rst_n`` falls. Requests, grants, snoops and   sent the configuration again, which takes at
+               responses in flight are discarded, and          most eight ``pclk`` cycles after ``rst_n``
+               responses are ignored. An APB access to the     rises while ``pclk`` runs and ``presetn`` is
+               core domain ends with ``apb_pslverr``.          high. Every set then reads as invalid. A
+                                                               response to a snoop sent before the reset is
+                                                               dropped and counted in CNT_DROPPED.
+``presetn``    ``apb_pready`` and ``apb_prdata`` are 0 and no  CTRL and THRESHOLD hold their reset values,
+               access is taken. Core traffic goes on.          which reach the core as one ordinary
+                                                               configuration, with no stall of core traffic.
+============== =============================================== ==============================================
+
+A core reset alone clears the directory. Before ``rst_n`` falls, the cluster must flush every line
+that this slice tracks from the cores' caches, and it must not rely on a response that arrives
+after the reset. The mesh stop must not assume that ``req_ready`` rises a fixed time after
+``rst_n``, and ``pclk`` must run for it to rise.
+
+Scan
+----
+
+The block has 16 chains from ``scan_in[k]`` to ``scan_out[k]``, stitched in clock-tree order on the
+placed design of route-5 (``build/flow/3_scan.chains``). Every flop except the 18 synchronizer
+stages is on a chain, 17,106 in all.
+
+=========== ====================================== ================== =====================
+Chains      Flops                                  Clock              Shift cycles to load
+=========== ====================================== ================== =====================
+0 and 1     1,070 each                             ``clk``            1,070
+2 to 14     1,069 each                             ``clk``            1,069
+15          980, then the lockup latch, then 89    ``clk``, ``pclk``  1,069
+=========== ====================================== ================== =====================
+
+The lockup latch ``scan_lockup_15`` (``DLLx1_ASAP7_75t_L``) is clocked by the last ``clk`` leaf of
+chain 15 and passes the chain to the APB-side flops half a cycle later. Shift runs at 100 MHz with
+``clk`` and ``pclk`` at 10 ns in phase, ``scan_en`` at 1 and both resets held at 1. ``scan_en`` forces
+every clock gate on. The scan flops drive the chain from QN, so data inverts at every stage, and
+the chain file records each flop's position for the pattern tools.
 
 Power
 -----
 
-Signals route up to M7. M8 and M9 carry power from VDD and VSS bumps on a 50 um grid over the
-block. Both rails' bumps lie on rows at 25 um plus multiples of 50 um from the block's lower
-left corner, VDD at 25 um plus multiples of 50 um in x and VSS 25 um east of each VDD bump, so
-each rail has a row within 25 um of the south edge, where the clock root and the port logic
-draw most. The parent must keep its bump grid aligned with these points and must not route
-signals on M8 or M9 over the block. A diagonal offset between the rails left VSS 38 um from the
-south strip and failed the drop target on the routed block.
+The figures are from the testbench's three loads on the layout netlist of route-5, at the typical
+corner on the extracted wires. Each load's activity covers a window of 3,000 core cycles. The
+hand-off package gives each load's power by group with its activity file and window.
 
-The static IR-drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full load.
-If the block's supply comes through a parent grid, the 3% is shared between the levels, because
-their drops add, and the block's share must be agreed before the parent grid is drawn.
+=========== ===================== ================= ============== =========== ====================
+Load        Window ns             Standard cells mW SRAMs mW       Ratio to    Clock tree share of
+                                                    (estimate)     full load   standard cells
+=========== ===================== ================= ============== =========== ====================
+full load   620.3 to 3122.3       11.346            38.011         1.000       36.0%
+quarter     620.3 to 3122.3       4.424             14.407         0.390       42.6%
+idle        136.6 to 2638.6       0.672             3.094          0.059       77.1%
+=========== ===================== ================= ============== =========== ====================
 
-The standard-cell power ratios are the specification's: idle at most 15% and quarter load at most
-40% of full load. In idle the bank clock gates are closed and no SRAM is enabled.
+The ratios are standard-cell power over full load, against the specification's 40% for quarter load
+and 15% for idle. In idle every gate is closed and no SRAM is enabled, so the clock root and
+trunk (0.397 mW) and leakage are most of what is left. The SRAM figures are the fakeram views'
+typical Liberty power. For the drop analysis the customer's figures replace them: 6 mW per tag,
+3.5 mW per sharer and 2 mW per pattern SRAM at full load, 92 mW for the 24 macros. Signoff-4
+measured 93.2 mW at full load at TT, 84.5 mW of it in the macros.
 
-Hand-off views
---------------
+Power grid and drop
+-------------------
 
-``make`` builds the views from a clean checkout and the installed tools.
+The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10 um, and 1.6 um M8 and M9
+straps at 10 um. VDD straps on M8 and M9 are centred at 4.2 um plus multiples of 10 um from the die
+origin (in y on M8, in x on M9), and VSS straps at 9.2 um plus multiples of 10 um. The M9 straps
+span y = 1.071 to 227.889 um and are the block's power pins.
 
-================= ===================================================================
-View              Content
-================= ===================================================================
-GDS               merged layout with the SRAM and standard-cell layouts
-LEF               abstract with pins, obstructions on M1 to M7 and the power pins
-Liberty           timing model of the block at SS and FF
-netlist           final Verilog netlist
-SPEF              extracted parasitics at SS and FF
-SDC               constraints for the ``func`` and ``shift`` modes
-================= ===================================================================
+The block expects bumps on a 50 um grid of each rail, sharing their rows:
 
-The SRAM macros are ASAP7 fakeram views with typical Liberty data only, so every SRAM timing and
-power figure in the views is an estimate. The sign-off state and any target that is still missed
-are listed in the README.
+====== =============================== =============================== =======
+Rail   x um                            y um                            Bumps
+====== =============================== =============================== =======
+VDD    25, 75, ..., 325                25, 75, ..., 225                35
+VSS    50, 100, ..., 350               25, 75, ..., 225                35
+====== =============================== =============================== =======
+
+Each bump point lies on the east edge of an M9 strap of its own rail. The analysis feeds each
+strap along 16 um under its bump, and each rail has a row 25 um above the die edge, near the clock
+root and the port logic in the south strip. The parent must keep its bumps at these points.
+
+=============================================== ============= ============= ================
+Static drop at 1.25 times full load (of 0.7 V)  VDD           VSS           Run
+=============================================== ============= ============= ================
+worst                                           8.18 mV       8.50 mV       route-5
+worst, share of the supply                      1.17%         1.21%         route-5
+average                                         1.72 mV       1.98 mV       route-5
+=============================================== ============= ============= ================
+
+At 1.25 times full load the cells draw 14.182 mW and the macros 115.0 mW. The worst VDD point lies
+at a leaf buffer of the clock in the spine at (164.1, 59.1) um, 13.5 um from the nearest feed
+point, and the worst VSS point on the tag SRAM of bank 1 at (19.8, 140.8) um, 31.2 um from the
+nearest feed point beside the west edge. The maps in the package show both rails. Sign-off
+measured 0.92% (6.42 mV) at full load against 2.4% (signoff-4).
+
+The specification's limit is 3% per rail at 1.25 times full load, from the bumps to the cells, which
+is 2.4% at full load. The block's figures take the bump points as ideal sources, so a parent grid
+between the package and these points adds its own drop. Because the drops add, the parent's share is
+what the block leaves, 1.83% (12.8 mV) on VDD and 1.79% (12.5 mV) on VSS at 1.25 times full load
+on route-5.
+
+SRAM views
+----------
+
+The macros are the ASAP7 fakeram views, with typical Liberty data only and no layout. Timing
+therefore derates them by 10% at every corner, and every slack into or out of an SRAM, the SRAM
+power and the drop are estimates. The GDS holds the macros as empty cells, so the parent's DRC and
+LVS see no SRAM content. Every supply shape of every macro has a via from the macro grid, which
+``make macro-straps`` counts per macro on the layout.
+
+Known limits and open items
+---------------------------
+
+* The SRAM figures above are estimates, as given under SRAM views.
+* Quarter-load power is 39.0% of full load against the specification's 40%, 1.0 point of margin.
+  The clock root and trunk and the pipelines' gates, open for several cycles around an isolated
+  request, keep it there.
+* The equivalence proof from the RTL to the layout netlist goes through the synthesized netlist,
+  because the direct proof does not finish.
+* The pipeline model checks one way, since the two-way model runs past five minutes.

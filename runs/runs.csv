@@ -15,3 +15,5 @@ gating-1,gates for hazard and set-valid (71363 cells),GDS,+34.0,0,+8.0 (FF),0,0,
 gating-2,results gate (70173 cells),GDS,+52.8,0,+7.4 (FF),0,0,52683,power-2.rst
 gating-3,entry-state and input-word gates (70611 cells),GDS,+28.3,0,+8.3 (FF),0,0,52655,power-2.rst
 gating-4,gating-3 with root gates at the clock pin,GDS,+17.2,0,+8.1 (FF),0,0,52646,power-2.rst
+route-5,clean clone of 8708271 (70611 cells),GDS and views (final layout),+38.3,0,+8.4 (FF),0,0,52655,route-5.rst
+signoff-4,route-5,sign-off of route-5 (SIGNOFF PASS),+50.3,0,+7.9 (FF),0,0,52655,signoff-4.rst
