@@ -17,3 +17,4 @@ gating-3,entry-state and input-word gates (70611 cells),GDS,+28.3,0,+8.3 (FF),0,
 gating-4,gating-3 with root gates at the clock pin,GDS,+17.2,0,+8.1 (FF),0,0,52646,power-2.rst
 route-5,clean clone of 8708271 (70611 cells),GDS and views (final layout),+38.3,0,+8.4 (FF),0,0,52655,route-5.rst
 signoff-4,route-5,sign-off of route-5 (SIGNOFF PASS),+50.3,0,+7.9 (FF),0,0,52655,signoff-4.rst
+release-1,route-5 at 9d6fa3c,release run (SIGNOFF PASS) and hand-off package,+50.3,0,+7.9 (FF),0,0,52655,release-1.rst
