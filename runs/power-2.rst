@@ -6,14 +6,15 @@ specification's 40%. If power scaled with load, the ratio would lie near the idl
 quarter of the rest, about 28%. Runs gating-1 to gating-4 changed the clock-gating structure and
 were each taken from synthesis to the routed layout in a folder of their own, then measured with
 the power ratio and grouping scripts on their own extracted parasitics and gate-level activity.
+The commands for gating-3 were these, with the report folders under the name they have now:
 
 .. code-block:: sh
 
    make final FLOW_DIR=build/flow_v4 SYNTH_DIR=build/synth_v4 FLOW_NETLIST=build/synth_v4/sf_slice.synth.v
    make power-ratios power-groups gating -o build/flow_v4/6_final.odb -o build/flow_v4/6_final.def \
      -o build/flow_v4/6_eco.spef TARGET_DB=build/flow_v4/6_final.odb TARGET_DEF=build/flow_v4/6_final.def \
-     TARGET_SPEF=build/flow_v4/6_eco.spef TARGET_CLOCK_TREE=1 REPORT_DIR=build/lead/reports4 \
-     ACTIVITY_DIR=build/lead/power4 FLOW_DIR=build/flow_v4 SYNTH_DIR=build/synth_v4 \
+     TARGET_SPEF=build/flow_v4/6_eco.spef TARGET_CLOCK_TREE=1 REPORT_DIR=build/gating/reports4 \
+     ACTIVITY_DIR=build/gating/power4 FLOW_DIR=build/flow_v4 SYNTH_DIR=build/synth_v4 \
      FLOW_NETLIST=build/synth_v4/sf_slice.synth.v
 
 Cause
