@@ -30,10 +30,10 @@ ci-steps:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
-# router violations and negative slack of the routed stage, unless signoff/pending lists them
+# router violations and negative slack of the routed stage, unless tb/pending lists them
 route-gate: $(FLOW_DIR)/5_route.odb
 	scripts/test_route_gate.sh
-	python3 scripts/route_gate.py --log $(FLOW_DIR)/5_route.log --pending signoff/pending
+	python3 scripts/route_gate.py --log $(FLOW_DIR)/5_route.log --pending tb/pending
 
 signoff-early: $(FLOW_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def --out $(SIGNOFF_OUT)/early

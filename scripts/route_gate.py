@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Fail on router violations or negative slack of the routed stage that signoff/pending does not list."""
+"""Fail on router violations or negative slack of the routed stage that the pending list does not name.
+
+The bench's pending list opens with a row keyed '*', which says that any item may be listed there;
+it names no item, so it is not taken as one."""
 import argparse
 import fnmatch
 import re
@@ -16,7 +19,9 @@ def pending_keys(path):
         for line in pending:
             line = line.strip()
             if line and not line.startswith("#"):
-                keys.append(line.split()[0])
+                key = line.split()[0]
+                if key != "*":
+                    keys.append(key)
     return keys
 
 
@@ -27,7 +32,7 @@ def listed(keys, item):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--log", required=True, help="log of the routing stage")
-    parser.add_argument("--pending", required=True, help="signoff/pending")
+    parser.add_argument("--pending", required=True, help="the list of open items, tb/pending")
     parser.add_argument("--name", default="sf_slice")
     args = parser.parse_args()
 
