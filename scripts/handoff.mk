@@ -2,18 +2,18 @@ HANDOFF_DIR ?= build/handoff
 
 .PHONY: power-groups check-power-groups
 
-# power by group
-POWER_GROUP_LOADS = $(foreach load,$(POWER_LOADS),$(load):$(ACTIVITY_DIR)/$(load).power)
+# power by group, on the runs of one seed
+POWER_GROUP_LOADS = $(foreach load,$(POWER_LOADS),$(load):$(ACTIVITY_DIR)/$(load)-s$(REPORT_SEED).power)
 
 # The instance table is written by the same run as the load's power report.
 $(ACTIVITY_DIR)/%.power.instances.tsv: $(ACTIVITY_DIR)/%.power.json
 	@test -s $@ || { echo "no instance table $@ beside $<"; exit 1; }
 
-$(REPORT_DIR)/power_groups.txt: $(foreach load,$(POWER_LOADS),$(ACTIVITY_DIR)/$(load).power.instances.tsv \
-		$(ACTIVITY_DIR)/$(load).bench.log) $(TARGET_NETLIST) scripts/power_groups.py scripts/netlist.py
+$(REPORT_DIR)/power_groups.txt: $(foreach load,$(POWER_LOADS),$(ACTIVITY_DIR)/$(load)-s$(REPORT_SEED).power.instances.tsv \
+		$(ACTIVITY_DIR)/$(load)-s$(REPORT_SEED).bench.log) $(TARGET_NETLIST) scripts/power_groups.py scripts/netlist.py
 	python3 scripts/power_groups.py --netlist $(TARGET_NETLIST) --lef $(SC_LEF) $(MACRO_LEF) \
 		--design "$(TARGET_STAGE)" $(foreach load,$(POWER_GROUP_LOADS),--load $(load)) \
-		$(foreach load,$(POWER_LOADS),--activity $(load):$(ACTIVITY_DIR)/$(load).pins.saif:$(ACTIVITY_DIR)/$(load).bench.log) \
+		$(foreach load,$(POWER_LOADS),--activity $(load):$(ACTIVITY_DIR)/$(load)-s$(REPORT_SEED).pins.saif:$(ACTIVITY_DIR)/$(load)-s$(REPORT_SEED).bench.log) \
 		--report $@ \
 		|| { rm -f $@; exit 1; }
 
@@ -44,13 +44,14 @@ handoff-package: final views targets power-groups ir-map
 	cp $(VIEWS_DIR)/sf_slice.spef $(HANDOFF_DIR)/spef/
 	cp constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc $(HANDOFF_DIR)/sdc/
 
-# power of each load with its activity and window
+# power of each load with its activity and window, the ratios of every seed
 	cp $(REPORT_DIR)/power_groups.txt $(REPORT_DIR)/power_ratios.txt $(REPORT_DIR)/gating.txt $(HANDOFF_DIR)/power/
 	for load in $(POWER_LOADS); do \
+		run=$$load-s$(REPORT_SEED); \
 		cp $(REPORT_DIR)/power_groups.$$load.txt $(HANDOFF_DIR)/power/$$load.power_groups.txt && \
-		cp $(ACTIVITY_DIR)/$$load.power.json $(HANDOFF_DIR)/power/$$load.power.json && \
-		cp $(ACTIVITY_DIR)/$$load.pins.saif $(HANDOFF_DIR)/power/$$load.saif && \
-		python3 scripts/activity_window.py --log $(ACTIVITY_DIR)/$$load.bench.log --saif $(ACTIVITY_DIR)/$$load.pins.saif \
+		cp $(ACTIVITY_DIR)/$$run.power.json $(HANDOFF_DIR)/power/$$load.power.json && \
+		cp $(ACTIVITY_DIR)/$$run.pins.saif $(HANDOFF_DIR)/power/$$load.saif && \
+		python3 scripts/activity_window.py --log $(ACTIVITY_DIR)/$$run.bench.log --saif $(ACTIVITY_DIR)/$$run.pins.saif \
 			> $(HANDOFF_DIR)/power/$$load.window.txt || exit 1; \
 	done
 

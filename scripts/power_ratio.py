@@ -42,10 +42,16 @@ def window(log):
     return float(figures["window_start_ns"]), float(figures["window_end_ns"])
 
 
+def split_name(name):
+    # a run is LOAD or LOAD-sSEED
+    load, _, seed = name.partition("-s")
+    return load, seed
+
+
 def main():
     parser = argparse.ArgumentParser(description="idle and quarter-load standard-cell power over full load")
     parser.add_argument("--run", action="append", required=True,
-                        help="NAME:PREFIX:BENCH_LOG for workload, quarter and idle")
+                        help="NAME:PREFIX:BENCH_LOG, NAME being workload, quarter or idle, with -sSEED for each seed")
     parser.add_argument("--design", required=True, help="what the figures were taken on")
     parser.add_argument("--macro-mw", nargs="*", default=[], help="MASTER=MW, the full-load figures for IR")
     parser.add_argument("--report", required=True)
@@ -61,36 +67,61 @@ def main():
             runs[name] = run
         except (OSError, ValueError, KeyError) as error:
             problems.append(f"{name}: {error}")
-    for name in ("workload", *LIMITS):
-        if name not in runs and not any(problem.startswith(f"{name}:") for problem in problems):
-            problems.append(f"{name}: no run given")
+    seeds = sorted({split_name(item.split(":")[0])[1] for item in args.run})
+    for seed in seeds:
+        for load in ("workload", *LIMITS):
+            name = f"{load}-s{seed}" if seed else load
+            if name not in runs and not any(problem.startswith(f"{name}:") for problem in problems):
+                problems.append(f"{name}: no run given")
 
     lines = [f"design                {args.design}"]
-    if "workload" in runs:
-        full = runs["workload"]["cells"]
-        lines.append("")
-        lines.append("run        window ns          cells mW  sequential  combinational  clock   macros mW  ratio")
-        for name in ("workload", "quarter", "idle"):
-            if name not in runs:
+    ratios = defaultdict(dict)
+    cells = defaultdict(dict)
+    lines.append("")
+    lines.append("run           window ns          cells mW  sequential  combinational  clock   macros mW  ratio")
+    for seed in seeds:
+        suffix = f"-s{seed}" if seed else ""
+        full_run = runs.get(f"workload{suffix}")
+        for load in ("workload", "quarter", "idle"):
+            run = runs.get(f"{load}{suffix}")
+            if run is None or full_run is None:
                 continue
-            run = runs[name]
             groups = run["groups"]
-            ratio = run["cells"] / full
+            ratio = run["cells"] / full_run["cells"]
             start, end = run["window"]
-            lines.append(f"{name:<10} {start:7.1f}-{end:<9.1f} {run['cells'] * 1e3:9.3f}  "
+            ratios[load][seed] = ratio
+            cells[load][seed] = run["cells"]
+            lines.append(f"{load + suffix:<13} {start:7.1f}-{end:<9.1f} {run['cells'] * 1e3:9.3f}  "
                          f"{groups['Sequential']['total'] * 1e3:10.3f}  {groups['Combinational']['total'] * 1e3:13.3f}  "
                          f"{groups['Clock']['total'] * 1e3:5.3f}  {groups['Macro']['total'] * 1e3:9.3f}  {ratio:5.3f}")
-            if name in LIMITS and ratio > LIMITS[name]:
-                problems.append(f"{name} over full load is {ratio:.3f}, above {LIMITS[name]:.2f}")
-        lines.append("")
-        for name, limit in LIMITS.items():
-            if name in runs:
-                lines.append(f"{name} / full-load cell power   {runs[name]['cells'] / full:.3f} (limit {limit:.2f})")
 
+    # the worst seed of each load is the one held to the limit
+    lines.append("")
+    lines.append("load       cells mW, lowest to highest   ratio, lowest to highest   worst seed   limit")
+    for load in ("workload", "quarter", "idle"):
+        if not ratios[load]:
+            continue
+        worst = max(ratios[load], key=ratios[load].get)
+        low, high = min(cells[load].values()), max(cells[load].values())
+        line = (f"{load:<10} {low * 1e3:7.3f} to {high * 1e3:<7.3f}           "
+                f"{min(ratios[load].values()):5.3f} to {max(ratios[load].values()):<5.3f}             {worst or '-':>5}")
+        if load in LIMITS:
+            line += f"        {LIMITS[load]:.2f}"
+            if ratios[load][worst] > LIMITS[load]:
+                problems.append(f"{load} over full load is {ratios[load][worst]:.3f} with seed {worst}, "
+                                f"above {LIMITS[load]:.2f}")
+        lines.append(line)
+    lines.append("")
+    for load, limit in LIMITS.items():
+        if ratios[load]:
+            lines.append(f"{load} / full-load cell power, worst seed   {max(ratios[load].values()):.3f} (limit {limit:.2f})")
+
+    full_runs = [runs[name] for name in runs if split_name(name)[0] == "workload"]
+    if full_runs:
         given = dict(item.split("=") for item in args.macro_mw)
         lines.append("")
         lines.append("macro at full load   Liberty mW  given mW  difference mW")
-        for master, powers in sorted(runs["workload"]["macros"].items()):
+        for master, powers in sorted(full_runs[0]["macros"].items()):
             mean = 1e3 * sum(powers) / len(powers)
             if master in given:
                 lines.append(f"{master:<20} {mean:10.3f}  {float(given[master]):8.3f}  {float(given[master]) - mean:13.3f}")

@@ -101,11 +101,15 @@ def main():
     coverage = 100.0 * (len(connections) - len(missing)) / max(len(connections), 1)
     print(f"saif_pins: {len(connections) - len(missing)} of {len(connections)} nets found ({coverage:.1f}%), "
           f"{sum(len(pins) for pins in instances.values())} pins on {len(instances)} instances")
-    duration = int(header["DURATION"])
-    unknown = sum(1 for activity in nets.values() if activity[2] > duration // 10)
-    print(f"saif_pins: {unknown} nets are unknown for more than a tenth of the window")
+    # an unknown net counts no toggles, so the power of a run with any would be too low
+    unknown = sorted(name for name, activity in nets.items() if activity[2] > 0)
+    print(f"saif_pins: {len(unknown)} of {len(nets)} nets are unknown for part of the window")
+    for name in unknown[:10]:
+        print(f"saif_pins: unknown net {name}")
     for name in missing[:10]:
         print(f"saif_pins: no activity for net {name}")
+    if unknown:
+        sys.exit(f"saif_pins: {len(unknown)} nets are unknown for part of the window")
     if coverage < args.min_coverage:
         sys.exit(f"saif_pins: only {coverage:.1f}% of the nets have activity, below {args.min_coverage}%")
 

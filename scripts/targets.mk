@@ -15,6 +15,10 @@ TARGET_NETLIST = $(ACTIVITY_DIR)/sf_slice.v
 # power at the typical corner, as sign-off takes it
 POWER_LIBS = $(call asap7_cells,TT) $(ASAP7_MACRO_LIBS)
 POWER_LOADS = workload quarter idle
+POWER_SEEDS = 1 2 3
+POWER_RUNS = $(foreach load,$(POWER_LOADS),$(foreach seed,$(POWER_SEEDS),$(load)-s$(seed)))
+# the runs that the group tables, the IR run and the hand-off take
+REPORT_SEED = 1
 POWER_SCOPE = sf_slice_tb/dut
 MACRO_MW = fakeram7_256x256=6.0 fakeram_256x128=3.5 fakeram_256x64=2.0
 export POWER_LIBS POWER_SCOPE
@@ -57,7 +61,7 @@ $(ACTIVITY_DIR)/gate.f: $(ACTIVITY_DIR)/cells.v $(TARGET_NETLIST) design.json
 $(ACTIVITY_DIR)/%.pins.saif: $(ACTIVITY_DIR)/%.nets.saif $(TARGET_DEF)
 	python3 scripts/saif_pins.py --saif $< --def $(TARGET_DEF) --scope $(POWER_SCOPE) --out $@
 
-activity: $(foreach load,$(POWER_LOADS),$(ACTIVITY_DIR)/$(load).pins.saif)
+activity: $(foreach run,$(POWER_RUNS),$(ACTIVITY_DIR)/$(run).pins.saif)
 
 # power of each load
 $(ACTIVITY_DIR)/%.power.json: $(ACTIVITY_DIR)/%.pins.saif $(TARGET_DB) scripts/power_report.tcl
@@ -66,9 +70,9 @@ $(ACTIVITY_DIR)/%.power.json: $(ACTIVITY_DIR)/%.pins.saif $(TARGET_DB) scripts/p
 		$(PNR_RUN) scripts/power_report.tcl > $(ACTIVITY_DIR)/$*.power.log 2>&1 \
 		|| { rm -f $@; tail -20 $(ACTIVITY_DIR)/$*.power.log; exit 1; }
 
-power-ratios: $(foreach load,$(POWER_LOADS),$(ACTIVITY_DIR)/$(load).power.json $(ACTIVITY_DIR)/$(load).bench.log)
+power-ratios: $(foreach run,$(POWER_RUNS),$(ACTIVITY_DIR)/$(run).power.json $(ACTIVITY_DIR)/$(run).bench.log)
 	python3 scripts/power_ratio.py --design "$(TARGET_STAGE)" --macro-mw $(MACRO_MW) \
-		$(foreach load,$(POWER_LOADS),--run $(load):$(ACTIVITY_DIR)/$(load).power:$(ACTIVITY_DIR)/$(load).bench.log) \
+		$(foreach run,$(POWER_RUNS),--run $(run):$(ACTIVITY_DIR)/$(run).power:$(ACTIVITY_DIR)/$(run).bench.log) \
 		--report $(REPORT_DIR)/power_ratios.txt
 
 gating: $(TARGET_NETLIST)
@@ -79,7 +83,7 @@ vt: $(TARGET_DEF)
 	python3 scripts/vt_report.py $< --report $(REPORT_DIR)/vt.txt
 
 # The run's exit is not trusted alone, the report needs both rails from its log.
-$(REPORT_DIR)/ir/ir.log: $(ACTIVITY_DIR)/workload.pins.saif $(TARGET_DB) $(IR_BUMPS) scripts/ir_scaled.tcl
+$(REPORT_DIR)/ir/ir.log: $(ACTIVITY_DIR)/workload-s$(REPORT_SEED).pins.saif $(TARGET_DB) $(IR_BUMPS) scripts/ir_scaled.tcl
 	@mkdir -p $(@D)
 	IR_DESIGN=$(TARGET_DB) IR_SPEF=$(TARGET_SPEF) IR_CLOCK_TREE=$(TARGET_CLOCK_TREE) IR_ACTIVITY=$< \
 	IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) IR_BUMPS=$(IR_BUMPS) IR_OUT=$(@D)/ir \
@@ -90,8 +94,8 @@ ir-scaled: $(REPORT_DIR)/ir/ir.log
 	python3 scripts/ir_report.py --log $< --design "$(TARGET_STAGE)" --report $(REPORT_DIR)/ir_scaled.txt
 
 # Each check is run again on inputs made faulty by the recipes, and must fail on every one.
-check-targets: activity $(foreach load,$(POWER_LOADS),$(ACTIVITY_DIR)/$(load).power.json) $(TARGET_NETLIST) \
+check-targets: activity $(foreach run,$(POWER_RUNS),$(ACTIVITY_DIR)/$(run).power.json) $(TARGET_NETLIST) \
 		$(REPORT_DIR)/ir/ir.log
 	python3 scripts/test_targets.py --cases tests/cases/target_faults.txt --work $(REPORT_DIR)/faults \
-		--netlist $(TARGET_NETLIST) --def $(TARGET_DEF) --power $(ACTIVITY_DIR) --log $(REPORT_DIR)/ir/ir.log \
+		--netlist $(TARGET_NETLIST) --def $(TARGET_DEF) --power $(ACTIVITY_DIR) --seed $(REPORT_SEED) --log $(REPORT_DIR)/ir/ir.log \
 		--lef $(SC_LEF) $(MACRO_LEF)

@@ -60,11 +60,20 @@ def copy_run(source, target):
         shutil.copy(f"{source}{suffix}", f"{target}{suffix}")
 
 
-def power_command(power, prefixes, out):
+def power_command(power, prefixes, seed, out):
     command = [sys.executable, "scripts/power_ratio.py", "--design", "fault case", "--report", str(out)]
     for load, prefix in prefixes.items():
-        command += ["--run", f"{load}:{prefix}:{power}/{load}.bench.log"]
+        command += ["--run", f"{load}-s{seed}:{prefix}:{power}/{load}-s{seed}.bench.log"]
     return command
+
+
+def unknown_net(saif, out):
+    # the first net of the design is made unknown for ten time units
+    text = saif.read_text()
+    match = re.search(r"\(TX 0\)", text)
+    if not match:
+        raise ValueError(f"{saif} has no net to make unknown")
+    out.write_text(text[:match.start()] + "(TX 10)" + text[match.end():])
 
 
 def main():
@@ -74,6 +83,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--power", required=True, help="folder of the power runs")
+    parser.add_argument("--seed", required=True, help="seed of the runs that the faults start from")
     parser.add_argument("--log", required=True, help="log of the scaled IR run")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
@@ -82,7 +92,7 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     netlist = Path(args.netlist)
-    prefixes = {load: f"{args.power}/{load}.power" for load in LOADS}
+    prefixes = {load: f"{args.power}/{load}-s{args.seed}.power" for load in LOADS}
 
     passed = 0
     failed = 0
@@ -126,7 +136,7 @@ def main():
                 annotation.write_text(re.sub(r"(?m)^unannotated\s+\d+", "unannotated 10000000",
                                              annotation.read_text()))
                 faulty[load] = str(case / load)
-            command = power_command(args.power, faulty, report)
+            command = power_command(args.power, faulty, args.seed, report)
         elif check == "ir":
             log = case / "ir.log"
             if fault == "drop_rail":
@@ -136,8 +146,15 @@ def main():
             command = [sys.executable, "scripts/ir_report.py", "--log", str(log), "--design", "fault case",
                        "--report", str(report)]
         elif check == "activity":
-            command = [sys.executable, "scripts/saif_pins.py", "--saif", f"{args.power}/workload.nets.saif",
-                       "--def", args.def_path, "--scope", arguments[0], "--out", str(case / "pins.saif")]
+            saif = Path(f"{args.power}/workload-s{args.seed}.nets.saif")
+            scope = "sf_slice_tb/dut"
+            if fault == "wrong_scope":
+                scope = arguments[0]
+            elif fault == "unknown_net":
+                unknown_net(saif, case / "nets.saif")
+                saif = case / "nets.saif"
+            command = [sys.executable, "scripts/saif_pins.py", "--saif", str(saif),
+                       "--def", args.def_path, "--scope", scope, "--out", str(case / "pins.saif")]
         else:
             sys.exit(f"test_targets: unknown check {check}")
 
