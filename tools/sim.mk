@@ -52,14 +52,21 @@ reset-x: $(SIM_DIR)/reset_x_rtl/sim.pass $(SIM_DIR)/reset_x_synth/sim.pass
 scan-shift: $(SIM_DIR)/scan/sim.pass
 
 # SRAM enables over the idle, quarter-load and full-load runs, and the migratory run for its
-# pattern ops, with the monitor bound into the bench
+# pattern ops, with the monitor bound into the bench. The design starts from a two-state random
+# state, SRAM words included, as the power runs do, with the reset synchronizers left to their
+# held reset.
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SRAM_ENABLE_DIR = $(SIM_DIR)/sram_enables
 SRAM_ENABLE_RUNS = idle quarter workload migratory
 REPORT_DIR ?= build/reports
 
-$(SRAM_ENABLE_DIR)/%/sim.pass: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/sf_sram_monitor.sv
-	$(call sim_run,$(@D),sf_slice_tb,$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/sf_sram_monitor.sv,+test=$* +sram_trace=$(@D)/trace.txt,BENCH PASS)
+$(SIM_DIR)/start_state.f: $(RTL_FILES) $(SIM_MODELS) scripts/start_state.py
+	@mkdir -p $(@D)
+	python3 scripts/start_state.py --top sf_slice --out $(@D)/start_state.txt $(RTL_FILES) $(SIM_MODELS)
+	sed 's/^/--two-state-module /' $(@D)/start_state.txt > $@
+
+$(SRAM_ENABLE_DIR)/%/sim.pass: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/sf_sram_monitor.sv $(SIM_DIR)/start_state.f
+	$(call sim_run,$(@D),sf_slice_tb,$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/sf_sram_monitor.sv,-f $(SIM_DIR)/start_state.f --two-state=random:$(SIM_SEED) +test=$* +sram_trace=$(@D)/trace.txt,BENCH PASS)
 
 $(SRAM_ENABLE_DIR)/cases.pass: scripts/sram_enables.py scripts/test_sram_enables.py $(wildcard tests/cases/sram_enables_*.txt)
 	@mkdir -p $(@D)
