@@ -190,6 +190,9 @@ module sf_bank #(
   logic         tag_we;
   logic         sharer_we;
   logic         pattern_we;
+  logic         tag_ce;
+  logic         sharer_ce;
+  logic         pattern_ce;
   logic         wrote;
   logic [7:0]   address;
   logic [63:0]  pattern_wdata;
@@ -354,9 +357,15 @@ module sf_bank #(
   assign wrote = tag_we || sharer_we || pattern_we;
   assign address = upd_valid ? upd_line[11:4] : read_set;
 
+  // The valid flops power up at any value and reset clears them only at its first edge, so the
+  // enables are held low in reset, to keep that edge from reading or writing a macro.
+  assign tag_ce = rst_n && (issue_pattern || (issue_request && head_lookup) || tag_we);
+  assign sharer_ce = rst_n && ((issue_request && head_lookup) || sharer_we);
+  assign pattern_ce = rst_n && (issue_pattern || (issue_request && head_lookup) || pattern_we);
+
   sf_sram_tag u_sram_tag (
     .clk   (bank_clk),
-    .ce    (issue_pattern || (issue_request && head_lookup) || tag_we),
+    .ce    (tag_ce),
     .we    (tag_we),
     .addr  (address),
     .wdata (new_tag_word),
@@ -365,7 +374,7 @@ module sf_bank #(
 
   sf_sram_sharer u_sram_sharer (
     .clk   (bank_clk),
-    .ce    ((issue_request && head_lookup) || sharer_we),
+    .ce    (sharer_ce),
     .we    (sharer_we),
     .addr  (address),
     .wdata (new_sharer_word),
@@ -378,7 +387,7 @@ module sf_bank #(
 
   sf_sram_pattern u_sram_pattern (
     .clk   (bank_clk),
-    .ce    (issue_pattern || (issue_request && head_lookup) || pattern_we),
+    .ce    (pattern_ce),
     .we    (pattern_we),
     .addr  (address),
     .wdata (pattern_wdata),

@@ -27,6 +27,10 @@ APB registers                                   free clock
 CTRL[2] PAT_INJECT, inverted pattern parity at  pattern parity detection and its counter     interface, Parity
 the SRAM's write data                           could not be exercised on silicon, as tag
                                                 parity can with PAR_INJECT
+SRAM chip enables held low while the bank's     from a drawn power-up state a bank read and  power-3
+reset is asserted                               wrote its SRAMs at the first edge of reset,
+                                                outside any lookup or write-back (SRAM
+                                                enable check on a two-state random start)
 =============================================== ============================================ =====================
 
 The pattern injection is a decision of the specification, for testing every protected array on
