@@ -8,6 +8,7 @@ include scripts/targets.mk
 include scripts/grid.mk
 include scripts/handoff.mk
 include tools/equiv.mk
+include tools/released_equiv.mk
 include tools/sim.mk
 include tb/proof/proof.mk
 include models/model.mk
@@ -20,7 +21,7 @@ SIGNOFF_OUT = build/signoff
 all: place picture
 
 # checks run at every landing
-CI_STEPS = signoff-function route-gate equiv-synth equiv-5_route check-floorplan macro-straps signoff-early reset-x scan-shift sram-enables
+CI_STEPS = signoff-function route-gate equiv-synth equiv-5_route released-equiv check-floorplan macro-straps signoff-early reset-x scan-shift sram-enables
 
 ci: $(CI_STEPS)
 

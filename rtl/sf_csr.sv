@@ -80,7 +80,9 @@ module sf_csr #(
 
   logic                                  core_gated_clk;
   logic                                  core_wake;
-  logic                                  events_raw;
+  logic                                  event_clk;
+  logic                                  event_wake;
+  logic                                  bank_events_raw;
   logic                                  events_held;
 
   logic [NUM_BANKS-1:0]                  error_events;
@@ -114,16 +116,13 @@ module sf_csr #(
     end
   endfunction
 
-  assign events_raw = ev_request
-                    | ev_snoop
-                    | ev_dropped
-                    | (|ev_error)
-                    | (|ev_retry)
-                    | (|ev_migratory)
-                    | (|ev_demote)
-                    | (|ev_promote)
-                    | (|ev_tag_parity)
-                    | (|ev_pattern_parity);
+  assign bank_events_raw = (|ev_error)
+                         | (|ev_retry)
+                         | (|ev_migratory)
+                         | (|ev_demote)
+                         | (|ev_promote)
+                         | (|ev_tag_parity)
+                         | (|ev_pattern_parity);
 
   assign events_held = (|error_events)
                      | (|retry_events)
@@ -134,7 +133,10 @@ module sf_csr #(
                      | (|pattern_parity_events);
 
   assign core_wake = !core_rst_n
-                   | events_raw
+                   | ev_request
+                   | ev_snoop
+                   | ev_dropped
+                   | bank_events_raw
                    | events_held
                    | (config_request_seen != config_ack)
                    | (read_request_seen != read_ack)
@@ -152,7 +154,16 @@ module sf_csr #(
 
   // bank events
   // the banks are far from here, so their pulses are registered before they are counted
-  always_ff @(posedge core_gated_clk) begin
+  assign event_wake = !core_rst_n | bank_events_raw | events_held;
+
+  sf_clock_gate u_event_clock_gate (
+    .clk         (core_gated_clk),
+    .enable      (event_wake),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
     if (!core_rst_n) begin
       error_events <= '0;
       retry_events <= '0;
@@ -161,7 +172,7 @@ module sf_csr #(
       promote_events <= '0;
       tag_parity_events <= '0;
       pattern_parity_events <= '0;
-    end else if (events_raw || events_held) begin
+    end else begin
       error_events <= ev_error;
       retry_events <= ev_retry;
       migratory_events <= ev_migratory;
@@ -183,22 +194,54 @@ module sf_csr #(
   assign increment[7] = COUNT_BITS'(ev_dropped);
   assign increment[8] = population(pattern_parity_events);
 
-  // the upper half takes the carry a cycle later to keep the adder short
-  always_ff @(posedge core_gated_clk) begin
-    for (int index = 0; index < COUNTERS; index++) begin
+  // Each half of a counter has a gate of its own, written out because synthesis infers none for
+  // a register whose enable holds the core reset.
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic        low_wake;
+    logic        high_wake;
+    logic        low_clk;
+    logic        high_clk;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_carry;
+
+    assign low_wake = !core_rst_n | (increment[index] != '0) | low_carry;
+    assign high_wake = !core_rst_n | low_carry;
+
+    sf_clock_gate u_low_clock_gate (
+      .clk         (core_gated_clk),
+      .enable      (low_wake),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    sf_clock_gate u_high_clock_gate (
+      .clk         (core_gated_clk),
+      .enable      (high_wake),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    // the upper half takes the carry a cycle later to keep the adder short
+    always_ff @(posedge low_clk) begin
       if (!core_rst_n) begin
-        counter_low[index] <= '0;
-        counter_high[index] <= '0;
-        carry[index] <= 1'b0;
+        {low_carry, low} <= '0;
       end else begin
-        if ((increment[index] != '0) || carry[index]) begin
-          {carry[index], counter_low[index]} <= {1'b0, counter_low[index]} + 17'(increment[index]);
-        end
-        if (carry[index]) begin
-          counter_high[index] <= counter_high[index] + 16'd1;
-        end
+        {low_carry, low} <= {1'b0, low} + 17'(increment[index]);
       end
     end
+
+    always_ff @(posedge high_clk) begin
+      if (!core_rst_n) begin
+        high <= '0;
+      end else begin
+        high <= high + 16'd1;
+      end
+    end
+
+    assign counter_low[index] = low;
+    assign counter_high[index] = high;
+    assign carry[index] = low_carry;
   end
 
   // sticky tag parity
