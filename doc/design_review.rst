@@ -6,7 +6,7 @@ the plan of the time got wrong, worked through to its failure. The first review 
 operation (OP), limits and mode changes (LIM) and budgets (BUD). The second review (R2) covered the
 plan after those fixes. After the RTL freeze, the change of the clock-gating structure for
 quarter-load power was reviewed twice in the same way (R3 on its first version, R4 on the version
-that was built). The fixes are part of the specification and the interface. Runs are those of the
+that was built), and the gates added for release 1.1 once more (R5), before they were integrated. The fixes are part of the specification and the interface. Runs are those of the
 testbench top ``sf_slice_tb`` (``+test=NAME``) or are recorded in ``runs/``. Model runs are
 ``make model`` and ``make model-faults``.
 
@@ -99,6 +99,39 @@ R4-3   minor    The gate table left out the entry-state and    Both gates are in
                 reset enters every gate.
 R4-4   minor    This document kept the old BUD-1 fix and had   BUD-1 and LIM-2 amended, R3 and R4 added.      this document
                 no rows for the change.
+R5-1   serious  Moving the tree builder's delay buffers below  Not integrated. The chain move was tried on    run chain-1 and the clock report of the
+                their clock gates unbalanced the tree: on the  the release's RTL and on the integration, and  integration with it (76.4 ps, FAIL)
+                integration insertion rose to 339.3 ps and     is recorded with its figures.
+                skew to 76.4 ps against 60.
+R5-2   serious  The move took the tree's own last buffer of   As R5-1.                                       run chain-1
+                most gates (94 buffers on 88 gates), which
+                then drove the gate's fanout from its old
+                place.
+R5-3   serious  With the move, the pattern write loop lost    As R5-1.                                       timing at SS; hold cells into SRAM inputs
+                22 ps at SS and the SRAM clock step missed its                                                in the power groups
+                tolerance on five SRAMs, so hold repair added
+                about 1,300 buffers.
+R5-4   minor    Each moved buffer's delay came off the time    As R5-1.                                       run chain-1
+                that its gate's enable has.
+R5-5   minor    Nothing recorded the chain move.               The record of the quarter-load work gives it   power-3
+                                                               as a rejected attempt with its figures.
+R5-6   serious  The testbench never takes a counter past      The changed counter unit is proved equal to    ``make released-equiv``
+                0xFFFF, so the carry into the high half and    the released one at every output and cycle,
+                its new gate are not run.                      and a copy with the carry left out of the high
+                                                               gate's enable is refuted.
+R5-7   minor    Every root gate added costs every load, and    The integration was measured with its clock    power-3 (route-6)
+                the tree builder pads a short branch on the    report and three seeds a load, and the root
+                root with buffers.                             gates were weighed against their savings.
+R5-8   minor    The specification said that synthesis gates   The specification gives the exception and the  this document and the specification
+                every register enable, and its gate table      new gates. The request counter's clock is
+                lacked the new gates.                          chosen by a generate block.
+R5-9   minor    The intake and grant changes were not run     Both units are proved equal to the released    ``make released-equiv``, ``make reset-x``,
+                through equivalence, the reset check or scan   ones, and the integration runs the reset,      ``make scan-shift``, ``make equiv-synth``
+                shift.                                         equivalence and scan checks.
+R5-10  minor    A fault case of the power groups depends on    The fault cases were run again on the          ``make power-groups``
+                the intake gate's fanout.                      integration and each failed as it should.
+R5-11  minor    The SRAM enables now take the reset, the first The specification states it, and the SRAM      ``make sram-enables``
+                asynchronous path into SRAM pins.              contents are undefined after a core reset.
 ====== ======== ============================================== ============================================== =============================================
 
 The directed cases named in the last column are in ``tests/cases``, in the format that
@@ -111,8 +144,8 @@ case.
 Closure findings
 ----------------
 
-After the first whole sign-off, the block was read again as a production block. Each finding is
-listed with its fix and the run that shows it.
+After the first whole sign-off, the block was read again as a production block, and once more for
+release 1.1. Each finding is listed with its fix and the run that shows it.
 
 ====== ============================================== ============================================== ==========================
 Case   Finding                                        Fix                                            Covered by
@@ -137,4 +170,15 @@ C-5    Only the idle half of the SRAM enable target   A pin monitor and ``make s
 C-6    Two mutants survived, and pattern parity was   A same-set case for ``holds``, pattern errors  ``same_set``, ``apb``;
        never exercised.                               made through the SRAM model and PAT_INJECT,    ``make mutant-proof``
                                                       and a proof for the lost reset.
+C-7    The power runs started unknown, and an         The runs start from a seeded two-state random  power-3; ``make
+       unknown net counts no toggles (21,976 nets of  state, the reset synchronizers from their      check-targets``
+       the quarter-load run).                         held reset, three seeds a load, and fail on
+                                                      any unknown net.
+C-8    From a drawn power-up state the first edge of  Each SRAM chip enable takes the bank's reset.  ``make sram-enables``
+       reset read and wrote SRAMs.
+C-9    The quarter-load ratio had 1.0 point of        Counter, event, intake word and grant pulse    power-3 (int-2)
+       margin, and the aim was 37%.                   gates. The ratio is 38.2%; the aim lies below
+                                                      the floor of the run that measures it.
+C-10   The testbench's ``quarter`` run accepts one    Recorded, not fixed: the testbench is locked.  power-3; ``tb/pending``
+       request every three cycles, not every four.
 ====== ============================================== ============================================== ==========================

@@ -197,6 +197,10 @@ asynchronous reset that are the only such flops in the design. Every other flop 
 synchronously or not at all, because no ASAP7 scan flop has an asynchronous reset. Each domain's
 reset is ORed into the enable of every clock gate in that domain that clocks a reset flop, so
 reset reaches flops behind a closed gate. A reset lasts at least four cycles of its own clock.
+Flops power up at any value, and a synchronous reset clears a bank's valid flops only at its first
+edge, so each SRAM chip enable is also ANDed with the core reset. No SRAM is read or written while
+the core domain is in reset, and the SRAM contents are undefined after a core reset, which the
+set-valid vector covers.
 
 A core reset alone clears the directory, so the cluster's caches must be flushed around it. The
 core raises CONFIG_NEEDED and holds ``req_ready`` low until the APB side has sent the whole
@@ -225,7 +229,10 @@ Every gate is ``sf_clock_gate`` around ``ICGx1_ASAP7_75t_SL``, at most two level
 pipeline gate is open while the intake pushes to the bank, the queue is not empty, an op is in RD,
 CMP or UPD, the snoop register holds a snoop, the victim buffer has work, a response arrives for
 the bank, or the core domain is in reset. Synthesis adds a second level from register enables, with
-no inferred gate driving more than about 60 flops. At least 95% of flops must sit behind a gate,
+no inferred gate driving more than about 60 flops. It infers no gate for a register whose enable
+holds a domain's reset, because that reset comes from its synchronizer, which lies on the path
+exception of ``rst_n`` or ``presetn``. Such a register takes every edge of its unit's gate unless
+the RTL gives it a gate, as it does for the counters. At least 95% of flops must sit behind a gate,
 and synchronizer stages are the only free flops. In idle every gate is closed and the SRAM enables
 are low, so idle power is the trunk and leakage.
 
@@ -251,9 +258,21 @@ set-valid vector           bank results gate                a mark, or reset
 intake                     root                             a request, the input or distribution register
                                                             full, the skid buffer not empty, a queue
                                                             credit, or reset
-intake input word          intake gate                      an accepted request
-grant and snoop outputs,   root                             work in the unit, or reset
-counters
+intake words               root                             an accepted request, a push into the skid
+                                                            buffer, or a move to a bank
+intake input word          intake words gate                an accepted request
+grant output               root                             a grant from a bank or a stored one, or reset
+grant valid and credits    root                             the grant output's enable, a grant valid or a
+                                                            credit to clear
+snoop output               root                             work in the unit, or reset
+counter unit               root                             a request, a snoop, a drop, a bank event, a
+                                                            carry, a configuration or counter read in
+                                                            flight, a core that waits for its
+                                                            configuration, or reset
+counter, low half          counter unit gate                an increment of that counter, its carry, or
+                                                            reset
+counter, high half         counter unit gate                a carry from the low half, or reset
+bank event registers       counter unit gate                a bank event, a held event, or reset
 snoop response tracking    root                             a response or its results in flight, or reset
 APB registers              ``pclk`` root                    an APB access, a configuration transfer or a
                                                             counter read in flight, a core that waits for
@@ -263,8 +282,13 @@ APB registers              ``pclk`` root                    an APB access, a con
 Reset is in every enable that clocks a reset flop. The hazard register has no reset and needs none,
 because UPD reads it only in the cycle after an op left CMP. The input word's enable comes late
 from the port, so synthesis would keep it as a multiplexer, and it has a gate of its own. The
-hazard, entry-state and set-valid gates drive 484, 88 and 256 flops, so they have leaf buffers of
-their own, and synthesis adds no gate below the hazard gate.
+intake's wide registers (input word, skid entries and distribution word) load once per request,
+while the intake gate stays open for the distribution and credit cycles of each request, so they
+hang on a gate of their own. The grant output opens its gate only for a grant, and the cycle in
+which the grant valid and the bank's credit clear is taken by a small gate of its own. Each half
+of a counter has a gate below the counter unit's gate, so that a request clocks the request counter
+and not the other counters. The hazard, entry-state and set-valid gates drive 484, 88 and 256
+flops, so they have leaf buffers of their own, and synthesis adds no gate below the hazard gate.
 
 The clock enters on the south edge at the spine, runs north in the spine and branches to the four
 channels, where each bank's gates start the bank's trees. Every clock buffer and gate is SLVT. The
@@ -444,6 +468,15 @@ The project's own scripts measure what the sign-off command does not: the power 
 three runs on the routed design, the gated-flop fraction, the SLVT fraction, insertion delay and
 skew, IR drop at 1.25 times full load, a shift simulation through every chain, a four-state reset
 check, and the floorplan and scan rules.
+
+The power runs simulate the routed netlist from a two-state random start, drawn from a seed, in
+which every cell and SRAM word has a value, because a net that stays unknown counts no toggles.
+The reset synchronizers alone start unknown and are set by the reset held from time zero. A run
+with any net unknown in its window fails. Each load runs with seeds 1 to 3, and the worst seed's
+ratio is held to the limit. The SRAM enable check starts its RTL runs in the same way. The
+testbench's ``quarter`` run offers a request three cycles after each accepted one, so it accepts
+one request every three cycles, a third of the full load's rate and not the quarter that its name
+gives.
 
 Protocol models
 ---------------

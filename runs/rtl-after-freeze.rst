@@ -2,9 +2,10 @@ RTL changes after the freeze
 ============================
 
 The RTL was frozen at commit 913edf0. Every later change is listed here with the report, review or
-test that asked for it. Each change was reviewed by reading, as the plan was (cases R3 and R4 in
-the design review), and then taken through synthesis, the layout flow and the measurement
-scripts before it was committed.
+test that asked for it. Each change was reviewed by reading, as the plan was (cases R3, R4 and R5
+in the design review), and then taken through synthesis, the layout flow and the measurement
+scripts before it was committed. The units changed for release 1.1 are proved equal to their
+released versions at every output (``make released-equiv``).
 
 =============================================== ============================================ =====================
 Change                                          Reason                                       Record
@@ -31,6 +32,15 @@ SRAM chip enables held low while the bank's     from a drawn power-up state a ba
 reset is asserted                               wrote its SRAMs at the first edge of reset,
                                                 outside any lookup or write-back (SRAM
                                                 enable check on a two-state random start)
+a gate for each counter half and for the bank  synthesis gives no gate to a register whose  power-3, csr-1, int-2
+event registers, below the counter unit gate    enable holds the core reset, so every
+                                                counter took each edge of the unit's gate
+a root gate for the intake's wide registers,    the intake gate stays open four cycles per   power-3, intake-2
+open on an accepted request, a push or a move   request, and its tree reached the wide
+                                                registers spread over 80 um
+the grant output's gate opens only for a        the cycle after each grant opened the whole  power-3, intake-2
+grant; the grant valid and credits clear on a   unit to clear nine flops
+small gate of their own
 =============================================== ============================================ =====================
 
 The pattern injection is a decision of the specification, for testing every protected array on

@@ -18,3 +18,11 @@ gating-4,gating-3 with root gates at the clock pin,GDS,+17.2,0,+8.1 (FF),0,0,526
 route-5,clean clone of 8708271 (70611 cells),GDS and views (final layout),+38.3,0,+8.4 (FF),0,0,52655,route-5.rst
 signoff-4,route-5,sign-off of route-5 (SIGNOFF PASS),+50.3,0,+7.9 (FF),0,0,52655,signoff-4.rst
 release-1,route-5 at 9d6fa3c,release run (SIGNOFF PASS) and hand-off package,+50.3,0,+7.9 (FF),0,0,52655,release-1.rst
+route-5 rebuilt,clean clone of 12c0d44 (release 1.0 design),GDS and power on both start states,+38.3,0,+8.4 (FF),0,0,52655,power-3.rst
+csr-1,counter and event gates (70196 cells),GDS,+40.2,0,+7.5 (FF),0,0,52638,power-3.rst
+intake-2,intake word gate and grant pulse gate,GDS,+36.2,0,+7.2 (FF),0,0,52653,power-3.rst
+bank-1,bank pipeline gate without snoop count and responses,GDS,+62.6,0,+7.2 (FF),0,0,,power-3.rst
+chain-1,delay buffers moved below the clock gates (flow),GDS,+15.8,0,+7.3 (FF),0,0,,power-3.rst
+chain-2,int-1 RTL with the chain move,GDS,+21.0,0,+8.3 (FF),0,0,52782,power-3.rst
+int-1,csr-1 and intake-2 with the request counter on the root,GDS,+56.7,0,+7.9 (FF),0,0,52673,power-3.rst
+int-2,csr-1 and intake-2 with the request counter below the counter gate (70299 cells),GDS,+37.8,0,+7.4 (FF),0,0,52665,power-3.rst
