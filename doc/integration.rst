@@ -6,9 +6,9 @@ cluster's snoop filter places 16 slices and the chip 64. The interface document 
 at the ports. This document gives what the chip team needs to place, clock, power, time and test
 the block.
 
-Every figure names the run that made it. Route-5 is the final layout, rebuilt from a clean clone
-by ``make signoff`` (``build/flow/6_final`` with the extraction of its ECO stage), and signoff-4 is
-the whole sign-off run on it, recorded in ``runs/``. Figures marked as estimates rest on the SRAMs'
+Every figure names the run that made it. Route-6 is the final layout of release 1.1, rebuilt from
+a clean clone by ``make signoff`` (``build/flow/6_final`` with the extraction of its ECO stage), and
+signoff-5 is the whole sign-off run on it, recorded in ``runs/``. Figures marked as estimates rest on the SRAMs'
 typical-only views.
 
 Hand-off package
@@ -56,8 +56,8 @@ Pins
 
 Every signal pin is placed on the south or the west edge. None is on the north or east edge, so
 slices can abut there, and a mirrored slice carries its west pins on the east. Positions are pin
-centres in um from the lower left corner of the die, from the routed DEF of route-5. Buses run
-from bit 0 at the lowest coordinate upwards, one bit per pitch.
+centres in um from the lower left corner of the die, from the routed DEF of route-6, where they
+are those of release 1.0. Buses run from bit 0 at the lowest coordinate upwards, one bit per pitch.
 
 ======================== ===== ===== ====== ======= ================= ===========
 Pins                     Dir   Bits  Edge   Layer   Position um       Pitch um
@@ -121,19 +121,19 @@ stop and the neighbouring slices flop these ports off a tree balanced to that fi
 =============================================== =========== =========== =======================
 Figure (``clk``)                                SS          FF          Run
 =============================================== =========== =========== =======================
-insertion delay, latest of 17,050 sinks         300.2 ps    185.5 ps    route-5, routed stage
-skew, every sink, SRAM clock pins included      51.3 ps     35.4 ps     route-5, routed stage
-port registers, earliest to latest arrival      221.9-242.1 140.2-157.6 route-5 views
+insertion delay, latest of 17,050 sinks         294.8 ps    182.3 ps    route-6, routed stage
+skew, every sink, SRAM clock pins included      43.5 ps     31.1 ps     route-6, routed stage
+port registers, earliest to latest arrival      216.6-239.0 141.0-157.8 route-6 views
                                                 ps          ps
-spread at the port registers                    20.2 ps     17.4 ps     route-5 views
-clock latency, sign-off                         252.2 ps                signoff-4
-skew, sign-off                                  48.6 ps                 signoff-4
-skew at the port registers, sign-off            27.2 ps                 signoff-4
+spread at the port registers                    22.4 ps     16.8 ps     route-6 views
+clock latency, sign-off                         254.7 ps                signoff-5
+skew, sign-off                                  41.1 ps                 signoff-5
+skew at the port registers, sign-off            23.9 ps                 signoff-5
 =============================================== =========== =========== =======================
 
 The port-register arrivals are late arrivals of the rising edge with the 5% derate, from the
-``port_clock`` files of the views. At TT they lie between 169.2 and 186.2 ps. The ``pclk`` port
-registers of the APB port see 83.4 to 87.0 ps at SS and 54.1 to 56.7 ps at FF. The parent balances
+``port_clock`` files of the views. At TT they lie between 168.0 and 185.7 ps. The ``pclk`` port
+registers of the APB port see 79.3 to 83.7 ps at SS and 50.2 to 54.2 ps at FF. The parent balances
 its tree to the mean of the ``clk`` figures, since the budgets below count from that mean.
 
 Port budgets
@@ -167,8 +167,8 @@ also falls through the asynchronous clear of the reset synchronizer in the cycle
 falls, so the mesh stop must treat that falling edge as asynchronous. In ``shift`` both clocks run
 at 10 ns with one phase and are timed together.
 
-The sign-off run signoff-4 met these budgets with +50.3 ps of setup slack at SS and +208.2 ps at
-FF in ``func``, and +17.4 ps of hold slack at SS and +7.9 ps at FF over both modes.
+The sign-off run signoff-5 met these budgets with +46.6 ps of setup slack at SS and +199.4 ps at
+FF in ``func``, and +20.3 ps of hold slack at SS and +5.8 ps at FF over both modes.
 
 Resets
 ------
@@ -201,7 +201,7 @@ Scan
 ----
 
 The block has 16 chains from ``scan_in[k]`` to ``scan_out[k]``, stitched in clock-tree order on the
-placed design of route-5 (``build/flow/3_scan.chains``). Every flop except the 18 synchronizer
+placed design of route-6 (``build/flow/3_scan.chains``). Every flop except the 18 synchronizer
 stages is on a chain, 17,106 in all.
 
 =========== ====================================== ================== =====================
@@ -221,25 +221,28 @@ the chain file records each flop's position for the pattern tools.
 Power
 -----
 
-The figures are from the testbench's three loads on the layout netlist of route-5, at the typical
-corner on the extracted wires. Each load's activity covers a window of 3,000 core cycles. The
-hand-off package gives each load's power by group with its activity file and window.
+The figures are from the testbench's three loads on the layout netlist of route-6, at the typical
+corner on the extracted wires. Each load's activity covers a window of 3,000 core cycles and starts
+from a seeded two-state random state, so that no net is unknown. Each load runs with seeds 1 to 3,
+and the table gives the worst seed; the seeds differ by 2 uW at most. The testbench's quarter-load
+run accepts one request every three cycles. The hand-off package gives each load's power by group,
+for seed 1, with its activity file and window, and the ratios of every seed.
 
 =========== ===================== ================= ============== =========== ====================
 Load        Window ns             Standard cells mW SRAMs mW       Ratio to    Clock tree share of
                                                     (estimate)     full load   standard cells
 =========== ===================== ================= ============== =========== ====================
-full load   620.3 to 3122.3       11.346            38.011         1.000       36.0%
-quarter     620.3 to 3122.3       4.424             14.407         0.390       42.6%
-idle        136.6 to 2638.6       0.672             3.094          0.059       77.1%
+full load   620.3 to 3122.3       10.752            38.063         1.000       35.9%
+quarter     620.3 to 3122.3       4.110             14.443         0.382       41.5%
+idle        136.6 to 2638.6       0.694             3.094          0.065       70.5%
 =========== ===================== ================= ============== =========== ====================
 
 The ratios are standard-cell power over full load, against the specification's 40% for quarter load
 and 15% for idle. In idle every gate is closed and no SRAM is enabled, so the clock root and
-trunk (0.397 mW) and leakage are most of what is left. The SRAM figures are the fakeram views'
+trunk (0.368 mW) and leakage are most of what is left. The SRAM figures are the fakeram views'
 typical Liberty power. For the drop analysis the customer's figures replace them: 6 mW per tag,
-3.5 mW per sharer and 2 mW per pattern SRAM at full load, 92 mW for the 24 macros. Signoff-4
-measured 93.2 mW at full load at TT, 84.5 mW of it in the macros.
+3.5 mW per sharer and 2 mW per pattern SRAM at full load, 92 mW for the 24 macros. Signoff-5
+measured 92.7 mW at full load at TT, 84.5 mW of it in the macros.
 
 Power grid and drop
 -------------------
@@ -265,22 +268,22 @@ root and the port logic in the south strip. The parent must keep its bumps at th
 =============================================== ============= ============= ================
 Static drop at 1.25 times full load (of 0.7 V)  VDD           VSS           Run
 =============================================== ============= ============= ================
-worst                                           8.18 mV       8.50 mV       route-5
-worst, share of the supply                      1.17%         1.21%         route-5
-average                                         1.72 mV       1.98 mV       route-5
+worst                                           6.70 mV       8.49 mV       route-6
+worst, share of the supply                      0.96%         1.21%         route-6
+average                                         1.70 mV       1.94 mV       route-6
 =============================================== ============= ============= ================
 
-At 1.25 times full load the cells draw 14.182 mW and the macros 115.0 mW. The worst VDD point lies
-at a leaf buffer of the clock in the spine at (164.1, 59.1) um, 13.5 um from the nearest feed
+At 1.25 times full load the cells draw 13.440 mW and the macros 115.0 mW. The worst VDD point lies
+at a leaf buffer of the clock in the spine at (164.9, 91.0) um, 12.9 um from the nearest feed
 point, and the worst VSS point on the tag SRAM of bank 1 at (19.8, 140.8) um, 31.2 um from the
 nearest feed point beside the west edge. The maps in the package show both rails. Sign-off
-measured 0.92% (6.42 mV) at full load against 2.4% (signoff-4).
+measured 0.90% (6.31 mV) at full load against 2.4% (signoff-5).
 
 The specification's limit is 3% per rail at 1.25 times full load, from the bumps to the cells, which
 is 2.4% at full load. The block's figures take the bump points as ideal sources, so a parent grid
 between the package and these points adds its own drop. Because the drops add, the parent's share is
-what the block leaves, 1.83% (12.8 mV) on VDD and 1.79% (12.5 mV) on VSS at 1.25 times full load
-on route-5.
+what the block leaves, 2.04% (14.3 mV) on VDD and 1.79% (12.5 mV) on VSS at 1.25 times full load
+on route-6.
 
 SRAM views
 ----------

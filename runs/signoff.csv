@@ -6,16 +6,16 @@ sf_slice,bench_ready_recovery_ns,29.8
 sf_slice,bench_throughput_per_cycle,0.9943
 sf_slice,bench_window_end_ns,3122.3
 sf_slice,bench_window_start_ns,620.3
-sf_slice,cell_area_um2,13191.8
+sf_slice,cell_area_um2,13201.6
 sf_slice,core_area_um2,82631.9
 sf_slice,die_area_um2,83913.4
 sf_slice,excepted_endpoints,110
 sf_slice,exceptions,10
-sf_slice,hold_slack_ns,0.007859
+sf_slice,hold_slack_ns,0.005849
 sf_slice,max_delays_ns,10.8333
 sf_slice,period_ns,0.8333
-sf_slice,power_mw,93.1682
-sf_slice,setup_slack_ns,0.050313
-sf_slice,synth_cells,70611
-sf_slice,timed_endpoints,94262
-sf_slice,wire_length_um,840036
+sf_slice,power_mw,92.6556
+sf_slice,setup_slack_ns,0.046585
+sf_slice,synth_cells,70299
+sf_slice,timed_endpoints,94325
+sf_slice,wire_length_um,816446
