@@ -28,3 +28,4 @@ int-1,csr-1 and intake-2 with the request counter on the root,GDS,+56.7,0,+7.9 (
 int-2,csr-1 and intake-2 with the request counter below the counter gate (70299 cells),GDS,+37.8,0,+7.4 (FF),0,0,52665,power-3.rst
 route-6,clean clone of 4d8893b (70299 cells),GDS and views (final layout of release 1.1),+37.8,0,+7.4 (FF),0,0,52665,route-6.rst
 signoff-5,route-6,sign-off of route-6 (SIGNOFF PASS),+46.6,0,+5.8 (FF),0,0,52665,signoff-5.rst
+release-2,route-6 at 99139b4,release run (SIGNOFF PASS) and hand-off package,+46.6,0,+5.8 (FF),0,0,52665,release-2.rst
