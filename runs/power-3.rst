@@ -37,6 +37,58 @@ quarter over full            0.390              0.391
 idle over full               0.059              0.061
 ============================ ================== ====================================
 
+The whole breakdown of route-5 on both measurements, from ``make power-ratios power-groups`` on
+the same layout, the first run at commit 12c0d44 and the second with the seeded runs:
+
+.. code-block:: text
+
+   group                                         cells      four-state start, mW      two-state start, seed 1, mW
+                                                             full  quarter     idle       full  quarter     idle
+   clock root and trunk                             41     0.3968   0.3968   0.3968     0.3968   0.3968   0.3968
+   clock first-level gates                          22     0.1732   0.0977   0.0270     0.1732   0.0977   0.0270
+   clock buffers below first-level gates           363     1.9914   0.8117   0.0141     1.9914   0.8117   0.0141
+   clock second-level gates                        282     0.3562   0.1458   0.0150     0.3562   0.1458   0.0150
+   clock buffers below second-level gates         1906     1.1673   0.4307   0.0655     1.1673   0.4307   0.0655
+   flops bank queue, gated                        2112     0.4274   0.1218   0.0064     0.4274   0.1227   0.0064
+   flops bank hazard, gated                       3872     0.8966   0.2928   0.0147     0.8971   0.2928   0.0143
+   flops bank victim buffer, gated                4224     0.4146   0.1541   0.0125     0.4157   0.1547   0.0126
+   flops bank pipeline, gated                     4512     1.1516   0.4144   0.0141     1.1518   0.4146   0.0141
+   flops intake, gated                             300     0.3780   0.1673   0.0010     0.3782   0.1674   0.0010
+   flops grant_out, gated                          321     0.1623   0.0678   0.0009     0.1623   0.0679   0.0009
+   flops snoop_out, gated                         1240     0.0874   0.0391   0.0037     0.0876   0.0395   0.0037
+   flops snoop_track, gated                         33     0.0154   0.0065   0.0001     0.0154   0.0065   0.0001
+   flops csr, gated                                492     0.5607   0.2239   0.0042     0.5609   0.2239   0.0040
+   flops scan chains, gated                          1     0.0006   0.0003   0.0000     0.0006   0.0003   0.0000
+   flops csr, free                                  12     0.0069   0.0069   0.0069     0.0069   0.0069   0.0069
+   flops reset synchronizers, free                   6     0.0066   0.0066   0.0066     0.0066   0.0066   0.0066
+   hold cells into SRAM inputs                    3626     0.1091   0.0268   0.0016     0.1091   0.0268   0.0017
+   hold cells, other                              1595     0.0543   0.0186   0.0011     0.0543   0.0186   0.0011
+   logic bank queue                                346     0.0659   0.0170   0.0004     0.0659   0.0170   0.0005
+   logic bank hazard                             23441     0.5392   0.1756   0.0275     0.5758   0.2002   0.0471
+   logic bank victim buffer                       5536     0.1149   0.0425   0.0065     0.1149   0.0426   0.0090
+   logic bank pipeline                           19172     0.8672   0.2720   0.0263     0.9143   0.2894   0.0275
+   logic intake                                    395     0.0834   0.0378   0.0004     0.0834   0.0378   0.0005
+   logic grant_out                                 590     0.0898   0.0381   0.0007     0.0898   0.0381   0.0008
+   logic snoop_out                                1286     0.0400   0.0172   0.0020     0.0400   0.0172   0.0022
+   logic snoop_track                               220     0.0085   0.0039   0.0004     0.0085   0.0039   0.0004
+   logic csr                                      1647     0.0094   0.0105   0.0022     0.0106   0.0111   0.0024
+   logic reset synchronizers                         9     0.0000   0.0000   0.0000     0.0000   0.0000   0.0000
+   logic scan chains                                18     0.0010   0.0005   0.0002     0.0010   0.0005   0.0002
+   buffers bank queue                              518     0.2485   0.0751   0.0005     0.2485   0.0751   0.0011
+   buffers bank hazard                            1439     0.0682   0.0308   0.0039     0.0684   0.0309   0.0064
+   buffers bank victim buffer                      883     0.0566   0.0195   0.0022     0.0567   0.0195   0.0030
+   buffers bank pipeline                          1907     0.7249   0.2246   0.0047     0.7249   0.2247   0.0061
+   buffers intake                                  106     0.0243   0.0095   0.0001     0.0243   0.0095   0.0001
+   buffers grant_out                               103     0.0240   0.0094   0.0002     0.0240   0.0094   0.0002
+   buffers snoop_out                               305     0.0171   0.0072   0.0008     0.0171   0.0073   0.0009
+   buffers snoop_track                              44     0.0034   0.0009   0.0000     0.0034   0.0009   0.0000
+   buffers csr                                     245     0.0007   0.0016   0.0006     0.0008   0.0017   0.0007
+   buffers reset synchronizers                       4     0.0000   0.0000   0.0000     0.0000   0.0000   0.0000
+   buffers scan chains                              41     0.0024   0.0010   0.0001     0.0025   0.0011   0.0005
+   buffers reaching no register, macro or port       6     0.0000   0.0000   0.0000     0.0000   0.0000   0.0000
+   standard cells                               213941    11.3457   4.4242   0.6719    11.4334   4.4698   0.7015
+   SRAM macros (estimate)                           24    38.0114  14.4066   3.0936    38.0641  14.4431   3.0936
+
 Only two groups moved by more than 4 uW: the bank hazard logic (full 0.539 to 0.576 mW, quarter
 0.176 to 0.200, idle 0.028 to 0.047) and the bank pipeline logic (0.867 to 0.914, 0.272 to 0.289,
 0.026 to 0.028). These are the compare and select logic on read words of sets never written, which
