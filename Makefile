@@ -47,7 +47,14 @@ FINAL_LAYOUT = TARGET_DB=$(FLOW_DIR)/6_final.odb TARGET_DEF=$(FLOW_DIR)/6_final.
 	TARGET_STAGE="routed design $(FLOW_DIR)/6_final, extracted parasitics"
 
 # the project's own scripts on the final layout
-FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map reset-x scan-shift equiv-6_final
+FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map reset-x scan-shift equiv-6_final final-clock
+
+# insertion delay and skew of the final database, on its extraction
+$(FLOW_DIR)/6_final_clock.rpt: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_eco.spef scripts/clock_report.tcl
+	$(call clock_report,$<,$(FLOW_DIR)/6_eco.spef,$@)
+
+.PHONY: final-clock
+final-clock: $(FLOW_DIR)/6_final_clock.rpt
 
 .PHONY: final-checks
 final-checks: $(FINAL_CHECKS)
