@@ -179,6 +179,8 @@ C-8    From a drawn power-up state the first edge of  Each SRAM chip enable take
 C-9    The quarter-load ratio had 1.0 point of        Counter, event, intake word and grant pulse    power-3 (int-2)
        margin, and the aim was 37%.                   gates. The ratio is 38.2%; the aim lies below
                                                       the floor of the run that measures it.
-C-10   The testbench's ``quarter`` run accepts one    Recorded, not fixed: the testbench is locked.  power-3; ``tb/pending``
-       request every three cycles, not every four.
+C-10   The testbench's ``quarter`` run accepts one    The run offers each request four cycles after  ``quarter``; ``make
+       request every three cycles, not every four.    the last acceptance, over a quarter of the     quarter-refusal``
+                                                      workload's sets, and fails outside 0.24 to
+                                                      0.26 requests a cycle.
 ====== ============================================== ============================================== ==========================

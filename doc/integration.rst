@@ -224,9 +224,11 @@ Power
 The figures are from the testbench's three loads on the layout netlist of route-6, at the typical
 corner on the extracted wires. Each load's activity covers a window of 3,000 core cycles and starts
 from a seeded two-state random state, so that no net is unknown. Each load runs with seeds 1 to 3,
-and the table gives the worst seed; the seeds differ by 2 uW at most. The testbench's quarter-load
-run accepts one request every three cycles. The hand-off package gives each load's power by group,
-for seed 1, with its activity file and window, and the ratios of every seed.
+and the table gives the worst seed; the seeds differ by 2 uW at most. The quarter-load row was
+measured on the former quarter-load run, which accepted one request every three cycles. The run
+now accepts one request every four cycles, and its power has not been measured again. The hand-off
+package gives each load's power by group, for seed 1, with its activity file and window, and the
+ratios of every seed.
 
 =========== ===================== ================= ============== =========== ====================
 Load        Window ns             Standard cells mW SRAMs mW       Ratio to    Clock tree share of

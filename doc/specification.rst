@@ -444,7 +444,8 @@ Run              Covers
                  ``FIGURE throughput_per_cycle`` and gives the full-load activity; SRAM
                  enable check
 ``latency``      uncontended requests; prints ``FIGURE grant_latency_cycles``
-``quarter``      one request every four cycles, activity for the quarter-load ratio; SRAM
+``quarter``      one request every four cycles, activity for the quarter-load ratio; prints
+                 ``FIGURE quarter_accept_per_cycle`` and fails outside 0.24 to 0.26; SRAM
                  enable check
 ``idle``         no traffic, activity for the idle ratio; no output may move, and the SRAM
                  enable check (``make sram-enables``) must find no enable
@@ -473,10 +474,14 @@ The power runs simulate the routed netlist from a two-state random start, drawn 
 which every cell and SRAM word has a value, because a net that stays unknown counts no toggles.
 The reset synchronizers alone start unknown and are set by the reset held from time zero. A run
 with any net unknown in its window fails. Each load runs with seeds 1 to 3, and the worst seed's
-ratio is held to the limit. The SRAM enable check starts its RTL runs in the same way. The
-testbench's ``quarter`` run offers a request three cycles after each accepted one, so it accepts
-one request every three cycles, a third of the full load's rate and not the quarter that its name
-gives.
+ratio is held to the limit. The SRAM enable check starts its RTL runs in the same way.
+
+The ``quarter`` run offers each request four cycles after the last one was accepted. It draws its
+addresses from the workload's 256 tags but from a quarter of its sets (16 sets from set 16), so
+that each set is visited as often as at full load. With the workload's 64 sets, lines would be met
+again a quarter as often, and snoops and back-invalidations would fall well below their full-load
+share of the requests. ``make quarter-refusal`` runs it at the former spacing of three cycles and
+passes only if the run fails on its rate.
 
 Protocol models
 ---------------

@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
 """Fail on router violations or negative slack of the routed stage that the pending list does not name.
 
-The bench's pending list opens with a row keyed '*', which says that any item may be listed there;
-it names no item, so it is not taken as one."""
+A row keyed '*', which says that any item may be listed, names no item, so it is not taken as one."""
 import argparse
 import fnmatch
 import re

@@ -656,6 +656,8 @@ module sf_slice_tb;
     $finish;
   end
 
+  real window_rate;
+
   task automatic measure_window(int length, string figure);
     longint start_accepted;
     longint start_cycle;
@@ -667,6 +669,7 @@ module sf_slice_tb;
     start_ns = $realtime;
     wait_cycles(length);
     rate = real'(accepted_count - start_accepted) / real'(cycle - start_cycle);
+    window_rate = rate;
     $display("FIGURE window_start_ns %0.1f", start_ns);
     $display("FIGURE window_end_ns %0.1f", $realtime);
     if (figure != "") $display("FIGURE %s %0.4f", figure, rate);
@@ -689,11 +692,19 @@ module sf_slice_tb;
     measure_window(3000, "throughput_per_cycle");
   endtask
 
+  // A spacing of N offers the next request N cycles after the last one was accepted. The run
+  // takes a quarter of the workload's sets, so that each set is visited as often as at full load
+  // and snoops and back-invalidations keep their full-load share of the requests.
   task automatic run_quarter();
+    int spacing;
+    spacing = 4;
+    void'($value$plusargs("quarter_spacing=%d", spacing));
     traffic_set_base = 16;
-    request_spacing = 3;
-    traffic(1, 32, 96, 70, 2, 4);
-    measure_window(3000, "");
+    request_spacing = spacing;
+    traffic(1, 16, 256, 70, 6, 6);
+    measure_window(3000, "quarter_accept_per_cycle");
+    if (window_rate < 0.24 || window_rate > 0.26)
+      bench_fail($sformatf("quarter load accepts %0.4f requests a cycle, outside 0.24 to 0.26", window_rate));
   endtask
 
   task automatic run_idle();

@@ -69,9 +69,9 @@ review of the gates in `doc/design_review.rst` (R5), and every attempt with its 
 
 Open, none of them a failed check of the sign-off command; `tb/pending` lists the first:
 
-- The testbench's `quarter` run offers a request three cycles after each accepted one, so it
-  accepts one request every three cycles rather than every four. The testbench is locked, and the
-  ratio is measured on that run.
+- The testbench's `quarter` run now accepts one request every four cycles, and fails outside
+  0.24 to 0.26 a cycle. The quarter-load figures above were measured on its former version, which
+  accepted one request every three cycles, and have not been measured again on the new run.
 - Quarter-load power is 38.2% of full load, inside the 40% limit but above the 37% aimed at.
   With a third of the full load's requests and 6.5% idle power, a design whose power followed the
   request rate exactly would read 37.8%. The attempts that were tried and rejected are recorded
@@ -112,6 +112,7 @@ files of release 1.1.
 | `make ir-map` | drop maps of both rails at 1.25 times full load, with their worst points |
 | `make macro-straps` | supply shapes of every SRAM without a via, per macro |
 | `make sram-enables` | SRAM enables against the ops of their bank in four testbench runs |
+| `make quarter-refusal` | the testbench's `quarter` run at its former spacing of three cycles, which must fail on its rate |
 | `make released-equiv` | proofs that the units changed for release 1.1 equal their released versions |
 | `make mutant-proof` | proofs that two mutants change no output (needs Yosys and ABC) |
 | `make model` | the two Murphi models (needs Debian's `rumur`) |
