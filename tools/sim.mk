@@ -82,3 +82,22 @@ $(REPORT_DIR)/sram_enables.txt: $(SRAM_ENABLE_DIR)/cases.pass $(foreach run,$(SR
 
 .PHONY: sram-enables
 sram-enables: $(REPORT_DIR)/sram_enables.txt
+
+# The quarter run must fail at the spacing of 3 that it had before, which accepts a request every
+# three cycles. The simulator exits 0 after a bench failure, so only the log is judged.
+QUARTER_REFUSAL_DIR = $(SIM_DIR)/quarter_spacing
+
+$(QUARTER_REFUSAL_DIR)/sim.pass: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(@D)/files.f
+	rm -f $@
+	$(SIM_RUN) -f $(@D)/files.f --top sf_slice_tb --seed $(SIM_SEED) --threads $(THREADS) -nospecify \
+		+seed=$(SIM_SEED) +test=quarter +quarter_spacing=3 > $(@D)/sim.log 2>&1 || true
+	@! grep -q '^BENCH PASS' $(@D)/sim.log || { tail -30 $(@D)/sim.log; echo "the quarter run passed at a spacing of 3"; exit 1; }
+	@grep '^BENCH FAIL quarter load accepts [0-9.]* requests a cycle, outside 0.24 to 0.26$$' $(@D)/sim.log > $@.new \
+		|| { tail -30 $(@D)/sim.log; echo "no rate failure in $(@D)/sim.log"; exit 1; }
+	mv $@.new $@
+	cat $@
+
+.PHONY: quarter-refusal
+quarter-refusal: $(QUARTER_REFUSAL_DIR)/sim.pass
