@@ -208,7 +208,8 @@ ReadShared                      hit Shared, SharedAfterWrite Shared             
 ReadShared                      hit Exclusive                Shared, held          SnpShared to o      Shared, {o, c}
 ReadShared                      hit Modified or              ExclusiveMigratory,   SnpInvalid to o     MigratoryExclusive, {c}
                                 MigratoryExclusive,          held
-                                migratory bit and MIG_EN
+                                migratory bit, MIG_EN and
+                                MIG_MASK[c]
 ReadShared                      hit Modified or              Shared, held          SnpShared to o      SharedAfterWrite, {o, c}
                                 MigratoryExclusive, other
 ReadUnique                      miss                         Exclusive             SnpBackInv [1]_     Modified, {c}
@@ -239,9 +240,22 @@ Migratory detection and prediction
 
 A CleanUnique from a holder on a SharedAfterWrite line whose last_accessor is the requester raises
 confidence by one, saturating at 3. The migratory bit is then set when confidence is at least
-THRESHOLD and THRESHOLD is not 0. The request is then treated as a ReadUnique hit. A ReadShared on
-a Modified or MigratoryExclusive line with the migratory bit set is granted ExclusiveMigratory
-while CTRL.MIG_EN is 1, as in the table, and counted in CNT_MIGRATORY.
+THRESHOLD and THRESHOLD is not 0. The request is then treated as a ReadUnique hit. A ReadShared
+from core c on a Modified or MigratoryExclusive line with the migratory bit set is granted
+ExclusiveMigratory while CTRL.MIG_EN is 1 and MIG_MASK[c] is 1, as in the table. Otherwise it
+takes the table's next row and is granted Shared. CNT_MIGRATORY counts the ExclusiveMigratory
+grants in the UPD cycle that decides them, so a held grant is counted before it leaves, and a
+ReadShared that MIG_EN or MIG_MASK turns to Shared is not counted.
+
+Release 1.2 adds MIG_MASK, so that software can turn prediction off for a core whose workload
+reads lines without writing them. Such a core gains nothing from an ExclusiveMigratory grant, and
+the next reader of the line then needs a snoop. The mask is read only by the ExclusiveMigratory
+row. Detection, confidence and the migratory bit do not depend on it, so a masked core's
+CleanUnique still raises confidence, and a masked core's ReadShared on a miss, with no other
+holder, or on a Shared, SharedAfterWrite or Exclusive line has the outcome that any core gets. A
+masked ReadShared of a MigratoryExclusive line moves it to SharedAfterWrite, and its SnpShared to
+the holder is tracked like any snoop to a MigratoryExclusive holder, so the answer promotes or
+demotes the entry. With MIG_MASK at its reset value, prediction is that of release 1.1.
 
 Every snoop to the holder of a MigratoryExclusive line is tracked, whatever request caused it. When
 its response arrives, the bank issues a pattern op on the way and tag that the snoop named.
@@ -294,7 +308,7 @@ The registers are 32 bits wide at 4-byte aligned byte addresses on the APB port.
 ======= ================== ========== ========== ======================================================
 Address Name               Access     Reset      Fields
 ======= ================== ========== ========== ======================================================
-0x000   ID                 RO         0x0000085F [7:0] 8'h5F, [11:8] NUM_BANKS
+0x000   ID                 RO         0x0000185F [7:0] 8'h5F, [11:8] NUM_BANKS, [15:12] REVISION
 0x004   CTRL               RW         0x00000001 [0] MIG_EN, [1] PAR_INJECT, [2] PAT_INJECT
 0x008   THRESHOLD          RW         0x00000002 [1:0] migratory confidence threshold
 0x00C   STATUS             RO, W1C    0x00000000 [0] TAG_PARITY, sticky, W1C; [1] CORE_RESET, RO
@@ -307,31 +321,38 @@ Address Name               Access     Reset      Fields
 0x028   CNT_SNOOP          RO         0          snoop messages sent
 0x02C   CNT_DROPPED        RO         0          snoop responses dropped, ID not live
 0x030   CNT_PATTERN_PARITY RO         0          pattern parity errors
+0x034   MIG_MASK           RW         0x0000FFFF [15:0] migratory prediction allowed, bit c for core c
 ======= ================== ========== ========== ======================================================
 
-The ID reset value is for ``NUM_BANKS`` = 8. CTRL and THRESHOLD live in the APB domain and reset
-with ``presetn``. STATUS.TAG_PARITY and the counters live in the core domain and clear with the
-core reset. STATUS.CORE_RESET is 1 while the core domain is in reset or waits for its
-configuration. Counters wrap. Unused bits read as 0.
+The table gives release 1.2, which adds MIG_MASK and sets the REVISION field of ID to 1. Its port
+maps the addresses 0x000 to 0x034, and an access to any other address fails as not mapped. Release
+1.1, the layout of run route-6, has no MIG_MASK, maps 0x000 to 0x030 and reads 0x0000085F from ID.
+
+The ID reset value is for ``NUM_BANKS`` = 8. CTRL, THRESHOLD and MIG_MASK live in the APB domain
+and reset with ``presetn``, and a core reset leaves them unchanged. STATUS.TAG_PARITY and the
+counters live in the core domain and clear with the core reset. STATUS.CORE_RESET is 1 while the
+core domain is in reset or waits for its configuration. Counters wrap. Unused bits read as 0.
 
 APB transfers
 -------------
 
 The slave takes a transfer on ``apb_psel`` and answers it in the access phase, so ``apb_penable``
 is not used, and write data bits above those of a register are ignored. An access to ID, or a
-read of CTRL or THRESHOLD, completes with ``apb_pready`` high in the access phase, with no wait
-state. A write to CTRL or THRESHOLD, a read of STATUS or a counter, and a write
+read of CTRL, THRESHOLD or MIG_MASK, completes with ``apb_pready`` high in the access phase, with
+no wait state. A write to CTRL, THRESHOLD or MIG_MASK, a read of STATUS or a counter, and a write
 of 1 to STATUS.TAG_PARITY reach the core domain. They insert wait states until the core has
 answered, which takes a few ``clk`` and ``pclk`` cycles. A write to a read-only register completes
 with no wait state and no error and changes nothing. An access that starts within two ``pclk``
 cycles after ``presetn`` rises can take up to two more wait states, because the port leaves reset
 only when its reset synchronizer releases. It is answered normally after them.
 
-The configuration reaches the core as one bundle {MIG_EN, PAR_INJECT, PAT_INJECT, THRESHOLD} over a four-phase
-request and acknowledge with the data held. A write completes when the core has acknowledged the
-bundle that carries it. A counter or STATUS read uses a second four-phase handshake. The core
-copies the value into a held register and acknowledges, and ``apb_pready`` rises with the value.
-STATUS.TAG_PARITY is cleared over the same handshake with a clear flag.
+The configuration reaches the core as one bundle {MIG_EN, PAR_INJECT, PAT_INJECT, THRESHOLD,
+MIG_MASK} over a four-phase request and acknowledge with the data held, and release 1.2 adds
+MIG_MASK to it. Every write to CTRL, THRESHOLD or MIG_MASK sends the whole bundle, and the write
+completes when the core has acknowledged the bundle that carries it. A counter or STATUS read uses
+a second four-phase handshake. The core copies the value into a held register and acknowledges,
+and ``apb_pready`` rises with the value. STATUS.TAG_PARITY is cleared over the same handshake with
+a clear flag.
 
 ================================================================ ============================
 Case                                                             ``apb_pslverr``
@@ -343,8 +364,8 @@ any other access                                                 0
 ================================================================ ============================
 
 ``apb_pslverr`` is only high together with ``apb_pready``. A failed STATUS read returns 0x2. A
-CTRL or THRESHOLD write that fails still updates the register in the APB domain, and the value
-reaches the core with the next configuration bundle.
+CTRL, THRESHOLD or MIG_MASK write that fails still updates the register in the APB domain, and the
+value reaches the core with the next configuration bundle.
 
 Resets
 ------
@@ -362,11 +383,11 @@ Requests may be accepted in the first cycle after the bundle has arrived, which 
 ``pclk`` cycles after ``rst_n`` rises while ``pclk`` runs and ``presetn`` is high. Every set then
 reads as eight invalid ways, so the first request to any line misses.
 
-An APB reset alone sets CTRL and THRESHOLD to their reset values and sends them to the core as one
-ordinary bundle. Core traffic is not stalled. While ``presetn`` is low, ``apb_pready`` and
-``apb_prdata`` are 0 and no access is taken. A handshake cut by either reset recovers with no
-spurious transfer, because each side clears its own levels and a sender raises a new request only
-after the acknowledge has fallen.
+An APB reset alone sets CTRL, THRESHOLD and MIG_MASK to their reset values and sends them to the
+core as one ordinary bundle. Core traffic is not stalled. While ``presetn`` is low,
+``apb_pready`` and ``apb_prdata`` are 0 and no access is taken. A handshake cut by either reset
+recovers with no spurious transfer, because each side clears its own levels and a sender raises a
+new request only after the acknowledge has fallen.
 
 Where requests meet
 -------------------
@@ -404,11 +425,15 @@ Where requests meet
    * - A response arrives for an ID that is no longer live (late, after a core reset).
      - Dropped and counted in CNT_DROPPED.
    * - An APB access meets a core reset.
-     - pslverr as in the APB table. Accesses to APB-domain registers complete normally.
+     - pslverr as in the APB table. Every access that does not reach the core domain completes normally.
    * - An APB reset cuts a core-domain access.
      - The access is lost, the handshake recovers, and the defaults are sent as one bundle.
    * - A configuration bundle arrives with requests in flight.
-     - Each request uses the bundle that is current in its UPD cycle.
+     - Each request uses the bundle that is current in its UPD cycle, so the two ops of a pair can use different bundles.
+   * - A MIG_MASK or CTRL write meets a ReadShared of a migratory line (release 1.2).
+     - A held grant keeps the code decided in its UPD cycle, whatever bundle arrives before it leaves. A request answered with Retry and sent again is decided with the bundle of its new UPD cycle. At the ports, a request accepted after the write's ``apb_pready`` uses the new value, and one granted before the write's setup phase used the old one. A request in between can use either, and each bank changes over once, in the order of its ops.
+   * - An APB reset cuts a MIG_MASK, CTRL or THRESHOLD write whose bundle has been sent.
+     - The core can take the written value and use it until the bundle of defaults arrives a few ``pclk`` cycles after ``presetn`` rises.
 
 Scan
 ----

@@ -20,6 +20,12 @@ The ports, the request and grant formats, the directory rules and the registers 
 interface document, which is the reference for verification. This document gives the structure and
 the plan behind it.
 
+Release 1.1 is the layout of run route-6, and it stays as released. Release 1.2 adds a per-core
+mask of migratory prediction (MIG_MASK at 0x034) and a revision field in ID, and its layout is
+made from route-6's by an ECO. With MIG_MASK at its reset value, release 1.2 behaves at every port
+as release 1.1 does, except for the ID read and an access to 0x034, which release 1.1 answers as
+not mapped.
+
 Addresses and banks
 -------------------
 
@@ -179,18 +185,26 @@ MigratoryExclusive. The interface document gives the rules as a table. Three cho
 Migratory detection counts a CleanUnique from the last accessor on a SharedAfterWrite line, which is
 a read then a write by one core after another core wrote the line. Confidence is 2 bits, and the
 migratory bit is set when it reaches THRESHOLD. A read of a modified line with the bit set is then
-granted ExclusiveMigratory and the old owner is invalidated. Every snoop to a MigratoryExclusive
-holder is tracked. A Dirty answer shows that the holder read then wrote the line and promotes the
-entry. A Clean or NoCopy answer demotes it.
+granted ExclusiveMigratory and the old owner is invalidated, while CTRL.MIG_EN and the reader's
+bit of MIG_MASK are 1. Every snoop to a MigratoryExclusive holder is tracked. A Dirty answer shows
+that the holder read then wrote the line and promotes the entry. A Clean or NoCopy answer demotes
+it.
+
+Release 1.2 adds MIG_MASK because a core that reads a line without writing it gains nothing from
+an ExclusiveMigratory grant, while the next reader of the line then needs a snoop. The mask only
+chooses between the two rows of a read of a migratory line. Detection, confidence and the
+migratory bit are the same for every core.
 
 Clocks, resets and modes
 ------------------------
 
 ``clk`` and ``pclk`` are asynchronous in functional mode. Configuration lives in the APB domain and
 reaches the core domain as one bundle over a four-phase request and acknowledge with held data.
-Counter and STATUS reads take a snapshot in the core domain over a second four-phase handshake.
-Each side's reset clears its own handshake levels, and a sender raises a new request only after the
-acknowledge has fallen, so a handshake cut by either reset recovers with no spurious transfer.
+The bundle carries CTRL, THRESHOLD and, from release 1.2, MIG_MASK, and each request uses the
+bundle that is current in its UPD cycle. Counter and STATUS reads take a snapshot in the core
+domain over a second four-phase handshake. Each side's reset clears its own handshake levels, and
+a sender raises a new request only after the acknowledge has fallen, so a handshake cut by either
+reset recovers with no spurious transfer.
 
 Each reset is asserted asynchronously and released through ``sf_reset_sync``, two flops with
 asynchronous reset that are the only such flops in the design. Every other flop is reset
@@ -494,13 +508,17 @@ The message model has two cores and two lines that share one set of one way, so 
 one line evicts the other. The directory is applied atomically to each message. Requests, grants,
 snoops and responses travel on unordered channels, one slot for each message that can be in flight.
 The model has the held grants, Retry, the victim buffer with one entry, tracked snoops with
-promotion and demotion, and migratory prediction at threshold 1. Each core has a 1-bit data value
-per line, and a store changes it. A message that its receiver does not expect is an error. The
-model checks that no line has two writers, that every copy and every grant's data holds the last
-written value, and that memory holds it when no core has the line modified. It checks deadlock as
-rumur does (no state whose every rule leaves it unchanged), and a liveness property requires that
-from every state all requests can complete and the victim buffer can drain. Retry livelock is
-allowed, because a stronger property would fail on it.
+promotion and demotion, and migratory prediction at threshold 1. From release 1.2, each ReadShared
+that reaches the directory draws afresh whether prediction is allowed for it, which stands for
+CTRL.MIG_EN and the requester's MIG_MASK bit in the bundle of that decision. Because the directory
+is applied atomically to each message, this covers every order of configuration writes against
+requests. Each core has a 1-bit data value per line, and a store changes it. A message that its
+receiver does not expect is an error. The model checks that no line has two writers, that every
+copy and every grant's data holds the last written value, and that memory holds it when no core
+has the line modified. It checks deadlock as rumur does (no state whose every rule leaves it
+unchanged), and a liveness property requires that from every state all requests can complete and
+the victim buffer can drain. Retry livelock is allowed, because a stronger property would fail on
+it.
 
 The pipeline model is one bank, cycle by cycle, with one set of one way, two tags, two cores and a
 victim buffer of one entry. It has the slot rule, paired issue, RD, CMP and UPD, the SRAM read
@@ -514,12 +532,15 @@ property requires that the bank can always drain.
 ======== ==================================== ============= =========== =================
 Model    Size                                 States        Time        Result
 ======== ==================================== ============= =========== =================
-message  2 cores, 2 lines, 1 way, 1 entry     3,216,873     190 s       no error
-pipeline 2 cores, 2 tags, 1 way, 1 entry      131,588       88 s        no error
+message  2 cores, 2 lines, 1 way, 1 entry     3,953,037     181 s       no error
+pipeline 2 cores, 2 tags, 1 way, 1 entry      131,588       56 s        no error
 ======== ==================================== ============= =========== =================
 
-The times include the liveness proof and were taken with two threads on a machine shared with
-other jobs. The limit is five minutes for each model.
+The figures are those of one ``make model`` run of the release 1.2 models. The times include the
+liveness proof and were taken with two threads on a machine shared with other jobs. The limit is
+five minutes for each model. Release 1.1's message model, without the prediction choice, explored
+3,216,873 states, in 146 s when run under the same load and in 190 s when first recorded, so the
+prediction choice adds 23% to the states.
 
 .. list-table::
    :header-rows: 1
@@ -547,8 +568,14 @@ other jobs. The limit is five minutes for each model.
      - pipeline
      - Two ReadShared requests issue as a pair with one free entry. The first evicts line 0 and takes the entry, the second needs one to snoop, and the victim buffer overflows.
 
-With every fix in place neither model found a fault. Writing them settled the following points,
-which the interface now states.
+With every fix in place neither model found a fault. With the prediction choice added, each of
+the three fault switches of the message model still gives a counterexample that breaks the
+single-writer invariant. Two assertions placed once in the branch of a ReadShared without
+prediction showed that the model reaches it with the migratory bit set, on a Modified and on a
+MigratoryExclusive line. A variant in which that branch granted ExclusiveMigratory but sent
+SnpShared broke the single-writer invariant. These three runs were made outside ``make model``.
+
+Writing the models settled the following points, which the interface now states.
 
 * A core sends no request for a line while one is outstanding for it, Ack and Retry included.
   Without this rule an Evict and a later ReadShared of one core could reach the slice in the wrong
@@ -565,6 +592,27 @@ which the interface now states.
   gives this.
 * A pattern op neither forwards nor writes a sharer word.
 
+Adding MIG_MASK to the message model in release 1.2 settled the following points.
+
+* A request uses the bundle that is current in its UPD cycle, which in the model is the atomic
+  step that applies the directory to it. A request answered with Retry reads no bundle, and when
+  it is sent again it is a new decision with a new draw. A held grant keeps the code decided in
+  its UPD cycle, whatever bundle arrives before it leaves.
+* Prediction is allowed when CTRL.MIG_EN and MIG_MASK[c] are both 1, and nothing else reads
+  either bit, so one draw covers both. CTRL.MIG_EN = 0, which release 1.1's model left out, is
+  therefore covered at every moment, and a draw of its own would add rules but no states. No
+  opcode other than ReadShared draws.
+* Only the requester's mask bit counts, not the holder's.
+* A ReadShared without prediction changes neither confidence nor the migratory bit. It takes the
+  Shared row, and a Modified line becomes SharedAfterWrite with its migratory bit kept.
+* A MigratoryExclusive line whose next reader is masked becomes SharedAfterWrite. The SnpShared to
+  its holder is tracked, as every snoop to a MigratoryExclusive holder is, so a Dirty answer
+  promotes the entry and a Clean or NoCopy answer demotes it.
+* A masked core's ReadShared on a miss, with no other holder, or on an Exclusive, Shared or
+  SharedAfterWrite line has the ordinary outcome, and its CleanUnique still raises confidence.
+* CNT_MIGRATORY counts the ExclusiveMigratory grants that were decided, so a masked ReadShared is
+  not counted. The model has no counters, so this is left to the testbench.
+
 The models leave out the following, and the testbench covers it.
 
 * More than one way in the pipeline model and more than one entry in either victim buffer. The
@@ -576,7 +624,11 @@ The models leave out the following, and the testbench covers it.
 * Credits, queues, the grant and snoop outputs and ``snp_ready``, which delay but do not reorder a
   bank's decisions.
 * Tag and pattern parity, resets, the registers and the clock-domain crossings.
-* Thresholds other than 1 and CTRL.MIG_EN = 0.
+* Thresholds other than 1.
+* Prediction turned off by CTRL.MIG_EN or MIG_MASK in the pipeline model, which grants
+  ExclusiveMigratory to every ReadShared of a Modified or MigratoryExclusive line with the
+  migratory bit set. The mask changes only the decision in UPD, and the pipeline model reaches the
+  row without prediction on lines whose migratory bit is clear.
 
 Each counterexample is also a directed case in ``tests/cases``, written for the real set of 8 ways
 and the real victim buffer of 8 entries.

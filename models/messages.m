@@ -87,7 +87,6 @@ var
   snoop: array [Entry] of array [Core] of Snoop;
   response: array [Entry] of array [Core] of Response;
   threshold: Confidence;
-  mig_en: boolean;
 
 -- directory queries
 
@@ -154,7 +153,7 @@ end;
 
 -- directory rules for a request from core c on line l
 
-procedure lookup(c: Core; l: Line; requested: Opcode);
+procedure lookup(c: Core; l: Line; requested: Opcode; predict: boolean);
 var
   opcode: Opcode;
   hit: boolean;
@@ -281,7 +280,7 @@ begin
       snoops := true;
       snoop_opcode := SNP_SHARED;
       code := GNT_SHARED;
-    elsif way.migratory & mig_en then
+    elsif way.migratory & predict then
       snoops := true;
       snoop_opcode := SNP_INVALID;
       code := GNT_EXCLUSIVE_MIGRATORY;
@@ -413,7 +412,6 @@ begin
     end;
   end;
   threshold := 1;
-  mig_en := true;
 end;
 
 -- core side
@@ -534,12 +532,17 @@ ruleset c: Core; l: Line do
     grant[c][l].valid := false;
   end;
 
-  rule "request reaches the filter"
-    request[c][l].phase = SENT & request[c][l].in_flight
-  ==>
-  begin
-    request[c][l].in_flight := false;
-    lookup(c, l, request[c][l].opcode);
+  -- predict is CTRL.MIG_EN and the core's MIG_MASK bit in the bundle of this decision, drawn
+  -- afresh for every ReadShared, so every order of configuration writes against requests is covered
+  ruleset predict: boolean do
+    rule "request reaches the filter"
+      request[c][l].phase = SENT & request[c][l].in_flight
+      & (predict | request[c][l].opcode = READ_SHARED)
+    ==>
+    begin
+      request[c][l].in_flight := false;
+      lookup(c, l, request[c][l].opcode, predict);
+    end;
   end;
 
 end;
