@@ -6,7 +6,9 @@ the plan of the time got wrong, worked through to its failure. The first review 
 operation (OP), limits and mode changes (LIM) and budgets (BUD). The second review (R2) covered the
 plan after those fixes. After the RTL freeze, the change of the clock-gating structure for
 quarter-load power was reviewed twice in the same way (R3 on its first version, R4 on the version
-that was built), and the gates added for release 1.1 once more (R5), before they were integrated. The fixes are part of the specification and the interface. Runs are those of the
+that was built), and the gates added for release 1.1 once more (R5), before they were integrated.
+Release 1.2's change plan, with a provisional RTL patch, was reviewed once (R6) before the patch
+was made final. The fixes are part of the specification and the interface. Runs are those of the
 testbench top ``sf_slice_tb`` (``+test=NAME``) or are recorded in ``runs/``. Model runs are
 ``make model`` and ``make model-faults``.
 
@@ -132,6 +134,57 @@ R5-10  minor    A fault case of the power groups depends on    The fault cases w
                 the intake gate's fanout.                      integration and each failed as it should.
 R5-11  minor    The SRAM enables now take the reset, the first The specification states it, and the SRAM      ``make sram-enables``
                 asynchronous path into SRAM pins.              contents are undefined after a core reset.
+R6-1   none     Worked through and right: a held grant across  None needed.                                   test patch cases; crossings and equiv checks
+                a mask write, a mask change between the ops of
+                a same-set pair, APB and core resets in a mask
+                write, the first access after each reset,
+                capture of the new flops, decode and ID,
+                crossings, gate enables, the equivalence set-
+                up, and the point where the mask enters.
+R6-2   minor    A held ExclusiveMigratory grant can leave      The interface states that a held grant keeps   test patch: held grant across a mask write
+                after a write that clears its core's mask bit  the code of its UPD cycle, which counted it.
+                has completed, and it was counted before it
+                left.
+R6-4   minor    The bundle of a request's UPD cycle cannot be  The interface gives the bound at the ports:    reference model of the test patch
+                seen at the ports, so a bench cannot tell      the new value after the write's pready, the
+                which code a request near a mask write must    old one before its setup phase, either in
+                get.                                           between, and one change-over per bank.
+R6-6   minor    A write cut by an APB reset after its bundle   Stated in the interface.                       test patch: APB reset in a mask write
+                was sent can reach the core and is used until
+                the defaults arrive.
+R6-10  minor    The plan said that the shift constraints time  Corrected in the plan.                         the plan
+                chain 15's output from pclk. The func
+                constraints do.
+R6-11  minor    Giving 29 of chain 15's flops to the other     Each new flop goes to its place in the clock   scan shift on the ECO layout
+                chains makes up to 45 long scan links.         order, and the chain boundaries move along it.
+R6-13  minor    The 16 new paths from config_hold to           Counted, and the ECO's repair runs in shift at timing sign-off of sf_slice_eco1, shift
+                cfg_mig_mask need hold delay in shift, which   SS and FF.
+                the estimate left out.
+R6-14  minor    The plan's slack of 110.7 ps was in no record, The figure is recorded (eco-0), and the        timing sign-off of sf_slice_eco1 at SS
+                and the select costs 80 to 100 ps, which       patched netlist is timed before detailed
+                leaves 10 to 30 ps.                            routing.
+R6-15  minor    An AND-OR with the one-hot requester differs   The select is indexed by the requester.        equivalence of the patched synthesis
+                from release 1.1 at mask 0xFFFF in states that
+                cannot be reached, so no plain proof ties the
+                two.
+R6-16  minor    The estimate of 190 cells left out buffers of  The estimate is 350 cells and the goal 700.    goals of sf_slice_eco1
+                the 16 mask nets, shift hold delay, scan links
+                and inverters. The recount gives 350 to 430.
+R6-18  minor    With MIG_MASK at reset the block does not      The specification and the interface except     test patch: decode
+                behave as release 1.1 except the ID read,      0x034.
+                since 1.1 fails an access to 0x034.
+R6-19  minor    Several interface sentences named only CTRL    MIG_MASK is named in each.                     the interface
+                and THRESHOLD.
+R6-23  minor    The frozen table's except list was empty, and  The list is written from the ECO's first run,  frozen check of sf_slice_eco1
+                its reason left out the scan links that the    and the reason names the links.
+                re-stitch changes.
+R6-24  minor    Cut points chosen by random simulation can     The patched database is proved equal to the    ECO equivalence before placement
+                match a rarely active net, and the step's own  new synthesis before placement.
+                check is simulation again.
+R6-25  minor    The plan's verification left out the project's make signoff runs them on both layouts.        make signoff
+                own scripts on the ECO layout.
+R6-28  minor    The working tree renamed the base flow's eco   Undone. The ECO's targets are eco-*, and make  the README
+                target, which the README names.                eco adds the ECO to that target.
 ====== ======== ============================================== ============================================== =============================================
 
 The directed cases named in the last column are in ``tests/cases``, in the format that
