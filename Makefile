@@ -12,6 +12,8 @@ include tools/released_equiv.mk
 include tools/sim.mk
 include tb/proof/proof.mk
 include models/model.mk
+include eco/patch.mk
+include tools/eco_equiv.mk
 
 SIGNOFF_CONFIG = signoff/sf_slice.toml
 SIGNOFF_OUT = build/signoff
