@@ -224,18 +224,16 @@ Power
 The figures are from the testbench's three loads on the layout netlist of route-6, at the typical
 corner on the extracted wires. Each load's activity covers a window of 3,000 core cycles and starts
 from a seeded two-state random state, so that no net is unknown. Each load runs with seeds 1 to 3,
-and the table gives the worst seed; the seeds differ by 2 uW at most. The quarter-load row was
-measured on the former quarter-load run, which accepted one request every three cycles. The run
-now accepts one request every four cycles, and its power has not been measured again. The hand-off
-package gives each load's power by group, for seed 1, with its activity file and window, and the
-ratios of every seed.
+and the table gives the worst seed; the seeds differ by 2 uW at most. The quarter-load run
+accepts one request every four cycles (run power-4). The hand-off package gives each load's power
+by group, for seed 1, with its activity file and window, and the ratios of every seed.
 
 =========== ===================== ================= ============== =========== ====================
 Load        Window ns             Standard cells mW SRAMs mW       Ratio to    Clock tree share of
                                                     (estimate)     full load   standard cells
 =========== ===================== ================= ============== =========== ====================
 full load   620.3 to 3122.3       10.752            38.063         1.000       35.9%
-quarter     620.3 to 3122.3       4.110             14.443         0.382       41.5%
+quarter     620.3 to 3122.3       3.204             11.598         0.298       44.2%
 idle        136.6 to 2638.6       0.694             3.094          0.065       70.5%
 =========== ===================== ================= ============== =========== ====================
 
@@ -300,9 +298,6 @@ Known limits and open items
 ---------------------------
 
 * The SRAM figures above are estimates, as given under SRAM views.
-* Quarter-load power is 39.0% of full load against the specification's 40%, 1.0 point of margin.
-  The clock root and trunk and the pipelines' gates, open for several cycles around an isolated
-  request, keep it there.
 * The equivalence proof from the RTL to the layout netlist goes through the synthesized netlist,
   because the direct proof does not finish.
 * The pipeline model checks one way, since the two-way model runs past five minutes.
