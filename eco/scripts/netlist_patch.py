@@ -284,6 +284,7 @@ class Patch:
         self.new_sim = new_sim
         self.exact = None
         self.rejected = 0
+        self.branch = None
         self.set_base_sim(base_sim, set())
 
     def set_base_sim(self, base_sim, excluded):
@@ -356,6 +357,14 @@ class Patch:
         if net in (CONST0, CONST1):
             return self.tie(net, unit)
         value = self.new_sim.values[net]
+        if self.branch is not None and net in self.branch[2]:
+            branch, branch_value, _dependent = self.branch
+            if value == branch_value:
+                self.memo[net] = branch
+                return branch
+            if value == branch_value ^ self.base_sim.mask:
+                self.memo[net] = self.inverted(branch, unit)
+                return self.memo[net]
         candidates = self.table.get(value)
         driver = self.new.graph.driver.get(net)
         if driver is None:
@@ -979,10 +988,26 @@ def run(args, report):
                             'clock_gate': candidates[0], 'near': []}
 
     # rectification
+    # Each bank's copy reads the source from the branch that fed the bank's load, so that the
+    # released buffers between the source and the bank stay in place. Nets that depend on the
+    # source are copied afresh for every bank, since the branch differs from bank to bank; the
+    # rest of the cone is shared.
     for entry, load, pin, polarity in found:
         target = plain(entry['new_net'])
         unit = unit_of(entry['scope'] + '.')
+        branch = base.inst(load).pins[pin]
+        source_nets = [net for _pin, net in new.outputs(new.registers[entry['base_source']])]
+        _sinks, dependent = new.forward_sinks(source_nets)
+        saved = patch.memo
+        patch.memo = {key: value for key, value in saved.items() if key not in dependent}
+        dependent = dependent | set(source_nets)
+        patch.branch = (branch, base_sim.values[branch], dependent)
         net = patch.bring(target, unit) if polarity else patch.bring_complement(target, unit)
+        patch.branch = None
+        for key, value in patch.memo.items():
+            if key not in dependent and key not in saved and key not in source_nets:
+                saved[key] = value
+        patch.memo = saved
         patch.connect(load, pin, net)
         report(f'  {entry["scope"]}: {load}/{pin} ({"true" if polarity else "inverted"}) to {net}')
     edits = current_edits(patch, args.base, args.new)
