@@ -33,3 +33,17 @@ $(ECO_EQUIV_DIR)/eco_final/equiv.pass: $(ECO_EQUIV_DIR)/netlists/eco_final.v $(E
 .PHONY: eco-equiv-synth eco-equiv
 eco-equiv-synth: $(ECO_EQUIV_DIR)/synth/equiv.pass
 eco-equiv: $(ECO_EQUIV_DIR)/eco_final/equiv.pass
+
+# the netlist patch before placement, against the patched synthesis
+# Cut points chosen on simulated values can match a rarely active net, so the patched netlist is
+# proved before the layout takes it.
+ECO_PATCHED_NETLIST = $(ECO_DIR)/patch/patched.v
+
+$(ECO_EQUIV_DIR)/patch/equiv.pass: $(ECO_DIR)/patch/edits.json $(ECO_EQUIV_DIR)/synth/equiv.pass tools/equiv_job.yaml.in
+	@mkdir -p $(@D)/in
+	$(call remove_output_ports,$(ECO_SYNTH_DIR)/sf_slice.synth.v,$(@D)/in/synth.v)
+	$(call remove_output_ports,$(ECO_PATCHED_NETLIST),$(@D)/in/net.v)
+	$(call equiv_job,$(@D),'in/synth.v','in/net.v',false)
+
+.PHONY: eco-equiv-patch
+eco-equiv-patch: $(ECO_EQUIV_DIR)/patch/equiv.pass
