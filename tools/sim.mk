@@ -32,20 +32,26 @@ define sim_run
 endef
 
 # four-state reset check
-$(SIM_DIR)/reset_x_rtl/sim.pass: $(RTL_FILES) $(SIM_MODELS) tb/sf_reset_x_tb.sv
-	$(call sim_run,$(@D),sf_reset_x_tb,$(RTL_FILES) $(SIM_MODELS) tb/sf_reset_x_tb.sv,,X CHECK PASS)
+# The RTL, the synthesized netlist and the scan netlist are the base layout's unless a second
+# make names those of the ECO.
+SIM_RTL_FILES ?= $(RTL_FILES)
+RESET_X_NETLIST ?= $(SYNTH_DIR)/sf_slice.synth.v
+SCAN_NETLIST ?= $(EQUIV_DIR)/netlists/3_scan.v
 
-$(SIM_DIR)/reset_x_synth/sim.pass: $(SYNTH_DIR)/sf_slice.synth.v $(SIM_CELLS) $(SIM_MODELS) tb/sf_reset_x_tb.sv
+$(SIM_DIR)/reset_x_rtl/sim.pass: $(SIM_RTL_FILES) $(SIM_MODELS) tb/sf_reset_x_tb.sv
+	$(call sim_run,$(@D),sf_reset_x_tb,$(SIM_RTL_FILES) $(SIM_MODELS) tb/sf_reset_x_tb.sv,,X CHECK PASS)
+
+$(SIM_DIR)/reset_x_synth/sim.pass: $(RESET_X_NETLIST) $(SIM_CELLS) $(SIM_MODELS) tb/sf_reset_x_tb.sv
 	$(call sim_run,$(@D),sf_reset_x_tb,$(SIM_CELLS) $(SIM_MODELS) $< tb/sf_reset_x_tb.sv,,X CHECK PASS)
 
 # scan shift through every chain of the stitched netlist
-$(SIM_DIR)/scan/chains.txt: $(EQUIV_DIR)/netlists/3_scan.v scripts/scan_chains.py
+$(SIM_DIR)/scan/chains.txt: $(SCAN_NETLIST) scripts/scan_chains.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_chains.py $< --out $@ > $(@D)/chains.log || { rm -f $@; cat $(@D)/chains.log; exit 1; }
 	tail -1 $(@D)/chains.log
 
-$(SIM_DIR)/scan/sim.pass: $(SIM_DIR)/scan/chains.txt $(EQUIV_DIR)/netlists/3_scan.v $(SIM_CELLS) $(SIM_MODELS) tb/sf_scan_tb.sv
-	$(call sim_run,$(@D),sf_scan_tb,$(SIM_CELLS) $(SIM_MODELS) $(EQUIV_DIR)/netlists/3_scan.v tb/sf_scan_tb.sv,+chains=$<,SCAN SHIFT PASS)
+$(SIM_DIR)/scan/sim.pass: $(SIM_DIR)/scan/chains.txt $(SCAN_NETLIST) $(SIM_CELLS) $(SIM_MODELS) tb/sf_scan_tb.sv
+	$(call sim_run,$(@D),sf_scan_tb,$(SIM_CELLS) $(SIM_MODELS) $(SCAN_NETLIST) tb/sf_scan_tb.sv,+chains=$<,SCAN SHIFT PASS)
 
 .PHONY: reset-x scan-shift
 reset-x: $(SIM_DIR)/reset_x_rtl/sim.pass $(SIM_DIR)/reset_x_synth/sim.pass
@@ -60,13 +66,13 @@ SRAM_ENABLE_DIR = $(SIM_DIR)/sram_enables
 SRAM_ENABLE_RUNS = idle quarter workload migratory
 REPORT_DIR ?= build/reports
 
-$(SIM_DIR)/start_state.f: $(RTL_FILES) $(SIM_MODELS) scripts/start_state.py
+$(SIM_DIR)/start_state.f: $(SIM_RTL_FILES) $(SIM_MODELS) scripts/start_state.py
 	@mkdir -p $(@D)
-	python3 scripts/start_state.py --top sf_slice --out $(@D)/start_state.txt $(RTL_FILES) $(SIM_MODELS)
+	python3 scripts/start_state.py --top sf_slice --out $(@D)/start_state.txt $(SIM_RTL_FILES) $(SIM_MODELS)
 	sed 's/^/--two-state-module /' $(@D)/start_state.txt > $@
 
-$(SRAM_ENABLE_DIR)/%/sim.pass: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/sf_sram_monitor.sv $(SIM_DIR)/start_state.f
-	$(call sim_run,$(@D),sf_slice_tb,$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/sf_sram_monitor.sv,-f $(SIM_DIR)/start_state.f --two-state=random:$(SIM_SEED) +test=$* +sram_trace=$(@D)/trace.txt,BENCH PASS)
+$(SRAM_ENABLE_DIR)/%/sim.pass: $(SIM_RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/sf_sram_monitor.sv $(SIM_DIR)/start_state.f
+	$(call sim_run,$(@D),sf_slice_tb,$(SIM_RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/sf_sram_monitor.sv,-f $(SIM_DIR)/start_state.f --two-state=random:$(SIM_SEED) +test=$* +sram_trace=$(@D)/trace.txt,BENCH PASS)
 
 $(SRAM_ENABLE_DIR)/cases.pass: scripts/sram_enables.py scripts/test_sram_enables.py $(wildcard tests/cases/sram_enables_*.txt)
 	@mkdir -p $(@D)
