@@ -1,5 +1,7 @@
 VIEWS_DIR ?= build/views
-export VIEWS_DIR
+VIEWS_DB ?= $(FLOW_DIR)/6_final.odb
+VIEWS_GDS ?= $(FLOW_DIR)/6_final.gds
+export VIEWS_DIR VIEWS_DB
 
 # scan chains
 export SCAN_CHAINS := 16
@@ -71,8 +73,8 @@ $(FLOW_DIR)/eco.stamp: FORCE $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/final.stamp: FORCE $(FLOW_DIR)/6_eco.odb
 	$(call content_stamp,$@,flow/setup.tcl flow/finish.tcl flow/merge_gds.py $(FLOW_DIR)/6_eco.odb,$(call settings,FINAL_VARS))
 
-$(VIEWS_DIR)/views.stamp: FORCE $(FLOW_DIR)/6_final.odb
-	$(call content_stamp,$@,flow/setup.tcl flow/views.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final.odb,$(call settings,VIEWS_VARS))
+$(VIEWS_DIR)/views.stamp: FORCE $(VIEWS_DB)
+	$(call content_stamp,$@,flow/setup.tcl flow/views.tcl $(FLOW_SDC) $(VIEWS_DB),$(call settings,VIEWS_VARS))
 
 $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/scan_stitch.stamp
 	$(PNR_RUN) flow/scan_stitch.tcl > $(FLOW_DIR)/3_scan.log 2>&1 || { tail -20 $(FLOW_DIR)/3_scan.log; exit 1; }
@@ -108,7 +110,7 @@ $(VIEWS_DIR)/sf_slice.lef: $(VIEWS_DIR)/views.stamp
 		VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/sf_slice.gds
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/sf_slice.gds
 
 # insertion delay and skew, one corner a session
 # $(call clock_report,DATABASE,SPEF,REPORT)

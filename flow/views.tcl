@@ -8,7 +8,7 @@ set libraries $::env([string toupper $corner]_LIB_FILES)
 foreach lib $libraries {
   read_liberty $lib
 }
-read_db $::env(FLOW_DIR)/6_final.odb
+read_db $::env(VIEWS_DB)
 
 # constraints without the driving cell
 # The views are written from an SDC without set_driving_cell, since the model would otherwise
