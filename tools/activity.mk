@@ -14,7 +14,7 @@ start_state = -f $(ACTIVITY_DIR)/start_state.f --two-state=random:$(call run_see
 
 $(ACTIVITY_DIR)/start_state.f: $(ACTIVITY_DIR)/gate.f scripts/start_state.py
 	python3 scripts/start_state.py --top sf_slice --out $(@D)/start_state.txt \
-	  $$(grep -v '^tb/sf_' $<)
+	  $$(grep -v '\(^\|/\)tb/sf_' $<)
 	sed 's/^/--two-state-module /' $(@D)/start_state.txt > $@
 
 $(ACTIVITY_DIR)/%.bench.log: $(ACTIVITY_DIR)/gate.f $(ACTIVITY_DIR)/start_state.f
