@@ -1,7 +1,7 @@
 # release 1.2: the patched copy of the frozen sources and its synthesis
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = eco/rtl.patch
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
 ECO_SOURCES = design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(shell find tests/cases -type f | sort)
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_DESIGN = $(ECO_DIR)/design.json
