@@ -24,10 +24,11 @@ ECO_ROUTE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENT GRT_ADJUSTM
 export ECO_REPAIR_ROUNDS := 6
 export ECO_REPAIR_LEAST_GAIN := 2
 ECO_REPAIR_VARS := SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTE_TIME_LIMIT ECO_REPAIR_ROUNDS ECO_REPAIR_LEAST_GAIN
-# A base hold buffer on a path that still misses setup takes a plain buffer only where the fast
-# corners keep this much over the hold margin.
+# A base hold buffer on a path within ECO_FIX_SETUP_MARGIN ps of failing setup takes a quicker cell
+# only where the fast corners keep ECO_HOLD_SWAP_MARGIN ps over the hold margin.
 export ECO_HOLD_SWAP_MARGIN := 2
-ECO_FIX_VARS := HOLD_MARGIN ECO_HOLD_SWAP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENT GRT_ADJUSTMENT_M2 ROUTE_TIME_LIMIT
+export ECO_FIX_SETUP_MARGIN := 5
+ECO_FIX_VARS := HOLD_MARGIN ECO_HOLD_SWAP_MARGIN ECO_FIX_SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENT GRT_ADJUSTMENT_M2 ROUTE_TIME_LIMIT
 ECO_FINISH_VARS := DECAP_CELLS FILL_CELLS ROUTE_TIME_LIMIT GDS_FILES LAYER_MAP
 
 .PHONY: eco-layout eco-picture eco-layout-faults

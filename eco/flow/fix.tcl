@@ -19,18 +19,28 @@ report_scenes
 
 # hold buffers on the last late paths
 # Repair gains nothing more once the ends that still miss setup are reached through base hold
-# buffers in front of the SRAM pins, which repair may not touch. Such a buffer takes the plain
-# buffer of its width, which is quicker at SS, where the fast corners keep ECO_HOLD_SWAP_MARGIN ps
-# over the hold margin. The swap is undone where they would not.
-proc fast_hold_twin {master} {
-  if {![regexp {^HB([24])xp67_ASAP7_75t_(SL|L)$} [$master getName] -> size vt]} {
-    return NULL
+# buffers in front of the SRAM pins, which repair may not touch. Such a buffer takes a quicker cell
+# that fits its sites, a smaller hold buffer or the plain buffer of its width, where the fast
+# corners keep ECO_HOLD_SWAP_MARGIN ps over the hold margin. Ends are taken up to
+# ECO_FIX_SETUP_MARGIN ps, since sign-off read these paths about a picosecond worse than the flow.
+# The mildest cell that brings the end to that margin is taken, at the buffer's place.
+proc hold_candidates {master} {
+  if {![regexp {^HB([1-4])xp67_ASAP7_75t_(SL|L)$} [$master getName] -> size vt]} {
+    return {}
   }
-  set twin [$::db findMaster BUFx${size}_ASAP7_75t_$vt]
-  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
-    return NULL
+  set names {}
+  for {set smaller [expr {$size - 1}]} {$smaller >= 1} {incr smaller -1} {
+    lappend names HB${smaller}xp67_ASAP7_75t_$vt
   }
-  return $twin
+  lappend names BUFx${size}_ASAP7_75t_$vt
+  set candidates {}
+  foreach name $names {
+    set cell [$::db findMaster $name]
+    if {$cell ne "NULL" && [$cell getWidth] <= [$master getWidth] && [$cell getHeight] == [$master getHeight]} {
+      lappend candidates $cell
+    }
+  }
+  return $candidates
 }
 
 proc fast_hold_slack {pin} {
@@ -52,8 +62,21 @@ foreach net [$block getNets] {
 set floor [expr {$::env(HOLD_MARGIN) + $::env(ECO_HOLD_SWAP_MARGIN)}]
 set swapped {}
 set kept 0
-foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+proc setup_slack_at {pin} {
+  set slack 1e9
+  foreach path [find_timing_paths -path_delay max -scenes ss -to $pin -group_path_count 1] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+
+set margin $::env(ECO_FIX_SETUP_MARGIN)
+foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
   foreach point [get_property $path points] {
+    if {[setup_slack_at $endpoint] >= $margin} {
+      break
+    }
     if {![regexp {^(.*)/Y$} [get_full_name [get_property $point pin]] -> name]} {
       continue
     }
@@ -62,26 +85,43 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_p
       continue
     }
     set master [$inst getMaster]
-    set twin [fast_hold_twin $master]
-    if {$twin eq "NULL"} {
+    set candidates [hold_candidates $master]
+    if {[llength $candidates] == 0} {
       continue
     }
+
+    # milder cells first, a quicker one only while the end still misses the margin
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
-    $inst swapMaster $twin
-    set slack [fast_hold_slack [get_pins $name/Y]]
-    if {$slack < $floor} {
+    set taken ""
+    set taken_slack 0
+    foreach cell $candidates {
+      $inst swapMaster $cell
+      set slack [fast_hold_slack [get_pins $name/Y]]
+      if {$slack < $floor} {
+        break
+      }
+      set taken $cell
+      set taken_slack $slack
+      if {[setup_slack_at $endpoint] >= $margin} {
+        break
+      }
+    }
+    if {$taken eq ""} {
       $inst swapMaster $master
       incr kept
     } else {
-      puts [format "fix: hold buffer %s, %s to %s, fast hold slack %.1f ps" $name [$master getName] [$twin getName] $slack]
+      $inst swapMaster $taken
+      puts [format "fix: hold buffer %s, %s to %s, fast hold slack %.1f ps" $name [$master getName] [$taken getName] $taken_slack]
       lappend swapped $inst
-      lappend resized [$inst getName]
+      if {[$inst getName] ni $resized} {
+        lappend resized [$inst getName]
+      }
     }
     $inst setDoNotTouch $held
   }
 }
-puts "fix: [llength $swapped] hold buffers take a plain buffer, $kept kept for hold"
+puts "fix: [llength $swapped] hold buffers take a quicker cell, $kept kept for hold"
 report_scenes
 
 # The new pin shapes need new wires on the buffers' nets.
