@@ -9,7 +9,9 @@ quarter-load power was reviewed twice in the same way (R3 on its first version, 
 that was built), and the gates added for release 1.1 once more (R5), before they were integrated.
 Release 1.2's change plan, with a provisional RTL patch, was reviewed once (R6) before the patch
 was made final. The fixes are part of the specification and the interface. Runs are those of the
-testbench top ``sf_slice_tb`` (``+test=NAME``) or are recorded in ``runs/``. Model runs are
+testbench top ``sf_slice_tb`` (``+test=NAME``) or are recorded in ``runs/``. Release 1.2's tests,
+named ``test patch: NAME`` below, are parts of the patched bench's ``migratory`` run, which the
+sign-off command runs, and each can also be started alone as ``+test=NAME``. Model runs are
 ``make model`` and ``make model-faults``.
 
 ====== ======== ============================================== ============================================== =============================================
@@ -105,11 +107,11 @@ R5-1   serious  Moving the tree builder's delay buffers below  Not integrated. T
                 their clock gates unbalanced the tree: on the  the release's RTL and on the integration, and  integration with it (76.4 ps, FAIL)
                 integration insertion rose to 339.3 ps and     is recorded with its figures.
                 skew to 76.4 ps against 60.
-R5-2   serious  The move took the tree's own last buffer of   As R5-1.                                       run chain-1
+R5-2   serious  The move took the tree's own last buffer of    As R5-1.                                       run chain-1
                 most gates (94 buffers on 88 gates), which
                 then drove the gate's fanout from its old
                 place.
-R5-3   serious  With the move, the pattern write loop lost    As R5-1.                                       timing at SS; hold cells into SRAM inputs
+R5-3   serious  With the move, the pattern write loop lost     As R5-1.                                       timing at SS; hold cells into SRAM inputs
                 22 ps at SS and the SRAM clock step missed its                                                in the power groups
                 tolerance on five SRAMs, so hold repair added
                 about 1,300 buffers.
@@ -117,17 +119,17 @@ R5-4   minor    Each moved buffer's delay came off the time    As R5-1.         
                 that its gate's enable has.
 R5-5   minor    Nothing recorded the chain move.               The record of the quarter-load work gives it   power-3
                                                                as a rejected attempt with its figures.
-R5-6   serious  The testbench never takes a counter past      The changed counter unit is proved equal to    ``make released-equiv``
+R5-6   serious  The testbench never takes a counter past       The changed counter unit is proved equal to    ``make released-equiv``
                 0xFFFF, so the carry into the high half and    the released one at every output and cycle,
                 its new gate are not run.                      and a copy with the carry left out of the high
                                                                gate's enable is refuted.
 R5-7   minor    Every root gate added costs every load, and    The integration was measured with its clock    power-3 (route-6)
                 the tree builder pads a short branch on the    report and three seeds a load, and the root
                 root with buffers.                             gates were weighed against their savings.
-R5-8   minor    The specification said that synthesis gates   The specification gives the exception and the  this document and the specification
+R5-8   minor    The specification said that synthesis gates    The specification gives the exception and the  this document and the specification
                 every register enable, and its gate table      new gates. The request counter's clock is
                 lacked the new gates.                          chosen by a generate block.
-R5-9   minor    The intake and grant changes were not run     Both units are proved equal to the released    ``make released-equiv``, ``make reset-x``,
+R5-9   minor    The intake and grant changes were not run      Both units are proved equal to the released    ``make released-equiv``, ``make reset-x``,
                 through equivalence, the reset check or scan   ones, and the integration runs the reset,      ``make scan-shift``, ``make equiv-synth``
                 shift.                                         equivalence and scan checks.
 R5-10  minor    A fault case of the power groups depends on    The fault cases were run again on the          ``make power-groups``
@@ -141,7 +143,7 @@ R6-1   none     Worked through and right: a held grant across  None needed.     
                 capture of the new flops, decode and ID,
                 crossings, gate enables, the equivalence set-
                 up, and the point where the mask enters.
-R6-2   minor    A held ExclusiveMigratory grant can leave      The interface states that a held grant keeps   test patch: held grant across a mask write
+R6-2   minor    A held ExclusiveMigratory grant can leave      The interface states that a held grant keeps   test patch: ``held_grant_across_mask_write``
                 after a write that clears its core's mask bit  the code of its UPD cycle, which counted it.
                 has completed, and it was counted before it
                 left.
@@ -149,7 +151,7 @@ R6-4   minor    The bundle of a request's UPD cycle cannot be  The interface giv
                 seen at the ports, so a bench cannot tell      the new value after the write's pready, the
                 which code a request near a mask write must    old one before its setup phase, either in
                 get.                                           between, and one change-over per bank.
-R6-6   minor    A write cut by an APB reset after its bundle   Stated in the interface.                       test patch: APB reset in a mask write
+R6-6   minor    A write cut by an APB reset after its bundle   Stated in the interface.                       test patch: ``apb_reset_in_mask_write``
                 was sent can reach the core and is used until
                 the defaults arrive.
 R6-10  minor    The plan said that the shift constraints time  Corrected in the plan.                         the plan
@@ -170,7 +172,7 @@ R6-15  minor    An AND-OR with the one-hot requester differs   The select is ind
 R6-16  minor    The estimate of 190 cells left out buffers of  The estimate is 350 cells and the goal 700.    goals of sf_slice_eco1
                 the 16 mask nets, shift hold delay, scan links
                 and inverters. The recount gives 350 to 430.
-R6-18  minor    With MIG_MASK at reset the block does not      The specification and the interface except     test patch: decode
+R6-18  minor    With MIG_MASK at reset the block does not      The specification and the interface except     test patch: ``decode``
                 behave as release 1.1 except the ID read,      0x034.
                 since 1.1 fails an access to 0x034.
 R6-19  minor    Several interface sentences named only CTRL    MIG_MASK is named in each.                     the interface
@@ -183,8 +185,8 @@ R6-24  minor    Cut points chosen by random simulation can     The patched datab
                 check is simulation again.
 R6-25  minor    The plan's verification left out the project's make signoff runs them on both layouts.        make signoff
                 own scripts on the ECO layout.
-R6-28  minor    The working tree renamed the base flow's eco   Undone. The ECO's targets are eco-*, and make  the README
-                target, which the README names.                eco adds the ECO to that target.
+R6-28  minor    The working tree renamed the base flow's eco   Undone. The ECO's targets are ``eco-*``, and   the README
+                target, which the README names.                ``make eco`` adds the ECO to that target.
 ====== ======== ============================================== ============================================== =============================================
 
 The directed cases named in the last column are in ``tests/cases``, in the format that
