@@ -29,3 +29,4 @@ int-2,csr-1 and intake-2 with the request counter below the counter gate (70299 
 route-6,clean clone of 4d8893b (70299 cells),GDS and views (final layout of release 1.1),+37.8,0,+7.4 (FF),0,0,52665,route-6.rst
 signoff-5,route-6,sign-off of route-6 (SIGNOFF PASS),+46.6,0,+5.8 (FF),0,0,52665,signoff-5.rst
 release-2,route-6 at 99139b4,release run (SIGNOFF PASS) and hand-off package,+46.6,0,+5.8 (FF),0,0,52665,release-2.rst
+signoff-6,route-6 rebuilt from an empty build for release 1.2,sign-off of route-6 on the corrected bench (SIGNOFF PASS),+46.6,0,+5.8 (FF),0,0,52665,signoff-6.rst

@@ -2,6 +2,7 @@ name,figure,value
 sf_slice,bench_cycles,4832
 sf_slice,bench_grant_latency_cycles,6
 sf_slice,bench_idle_output_toggles,0
+sf_slice,bench_quarter_accept_per_cycle,0.25
 sf_slice,bench_ready_recovery_ns,29.8
 sf_slice,bench_throughput_per_cycle,0.9943
 sf_slice,bench_window_end_ns,3122.3
