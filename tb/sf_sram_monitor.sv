@@ -12,6 +12,10 @@ module sf_sram_monitor;
   string path;
   longint cycle;
   longint pattern_seen[BANKS];
+  longint demote_seen;
+  longint promote_seen;
+  longint demote_before;
+  longint promote_before;
 
   logic [BANKS-1:0] tag_ce;
   logic [BANKS-1:0] tag_we;
@@ -38,6 +42,10 @@ module sf_sram_monitor;
 
   initial begin
     cycle = 0;
+    demote_seen = 0;
+    promote_seen = 0;
+    demote_before = 0;
+    promote_before = 0;
     foreach (pattern_seen[bank]) pattern_seen[bank] = 0;
     if (!$value$plusargs("sram_trace=%s", path)) path = "sram_trace.txt";
     file = $fopen(path, "w");
@@ -71,6 +79,14 @@ module sf_sram_monitor;
         $fdisplay(file, "%0d refused %0d", cycle, bank_of(sf_slice_tb.req_data[39:0], sf_slice_tb.num_banks));
     end
     if (sf_slice_tb.model != null) begin
+      // A core reset clears the model's counters but not its pattern op count, so the counts
+      // before each clear are kept.
+      if (sf_slice_tb.model.counters[CNT_DEMOTE] < demote_seen || sf_slice_tb.model.counters[CNT_PROMOTE] < promote_seen) begin
+        demote_before += demote_seen;
+        promote_before += promote_seen;
+      end
+      demote_seen = sf_slice_tb.model.counters[CNT_DEMOTE];
+      promote_seen = sf_slice_tb.model.counters[CNT_PROMOTE];
       for (int bank = 0; bank < BANKS; bank++) begin
         while (pattern_seen[bank] < sf_slice_tb.model.pattern_ops[bank]) begin
           $fdisplay(file, "%0d pattern %0d", cycle, bank);
@@ -82,8 +98,8 @@ module sf_sram_monitor;
 
   final begin
     if (sf_slice_tb.model != null)
-      $fdisplay(file, "end %0d demote %0d promote %0d", cycle, sf_slice_tb.model.counters[CNT_DEMOTE],
-                sf_slice_tb.model.counters[CNT_PROMOTE]);
+      $fdisplay(file, "end %0d demote %0d promote %0d", cycle, demote_before + sf_slice_tb.model.counters[CNT_DEMOTE],
+                promote_before + sf_slice_tb.model.counters[CNT_PROMOTE]);
     $fclose(file);
   end
 
