@@ -16,7 +16,8 @@ BUFFER = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
 CLOCK_PINS = ("CLK", "clk")
 PHYSICAL = (("taps", re.compile(r"^TAPCELL")), ("fill", re.compile(r"^FILLER")), ("decap", re.compile(r"^DECAP")))
 HOLD = re.compile(r"^hold\d+$")
-LOGIC = re.compile(r"^_\d+_$")
+# the ECO's patch names its cells eco1_*
+LOGIC = re.compile(r"^(_\d+_|eco\d+_\w+)$")
 REPAIR = re.compile(r"^(rebuffer|split|input|output|load_slew|wire|remap|max_cap|max_length|fanout|"
                     r"scan_en_buffer|scan_in_buffer)[\d_]*$")
 
