@@ -186,3 +186,13 @@ eco-final-checks: eco-layout
 
 eco-handoff: eco-layout
 	$(MAKE) $(ECO_LAYOUT) handoff-package
+
+# the README's picture of the ECO layout, committed with this rule as its generator
+doc/sf_slice_eco1_layout.png: $(ECO_FLOW_DIR)/eco_final.odb eco/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_FLOW_DIR)/eco_final.def LAYOUT_IMAGE=$@ \
+		LAYOUT_HIDDEN_LAYERS="$(ECO_PICTURE_HIDDEN_LAYERS)" LAYOUT_WIDTH=800 \
+		openroad -no_init -no_splash -gui -threads $(ECO_THREADS) eco/flow/picture.tcl > $(ECO_FLOW_DIR)/eco_readme_picture.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW_DIR)/eco_readme_picture.log; exit 1; }
+
+.PHONY: eco-readme-picture
+eco-readme-picture: doc/sf_slice_eco1_layout.png
