@@ -11,6 +11,31 @@ a clean clone by ``make signoff`` (``build/flow/6_final`` with the extraction of
 signoff-5 is the whole sign-off run on it, recorded in ``runs/``. Figures marked as estimates rest on the SRAMs'
 typical-only views.
 
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on route-6's routed database (the ECO layout, ``build/eco/flow/eco_final``,
+with the record eco-1), signed off in its own configuration ``sf_slice_eco1`` (signoff-7). For the
+parent nothing changes but the register map and the timing views:
+
+- MIG_MASK at 0x034 (RW, reset 0x0000FFFF) turns migratory prediction off for single cores, as the
+  interface document gives. ID reads 0x0000185F at eight banks, with the revision field [15:12] at
+  1, so that software can tell whether MIG_MASK exists before it writes it.
+- Ports, pins, pin order and the die and core outline are those of route-6. Sign-off's frozen
+  check compared them with route-6's final DEF and found them unchanged, and no start cell moved.
+- The clock tree keeps its cells and places, with 16 new ``clk`` sinks on one leaf of the register
+  block's gate. The latest ``clk`` sink is 295.0 ps at SS and 182.4 ps at FF, and the skew over all
+  17,066 sinks 52.5 ps at SS and 31.2 ps at FF, inside the specification's 380 ps and 60 ps. The
+  new sinks are the earliest at SS, which widens the skew by 9.0 ps against route-6.
+- signoff-7 met the port budgets below with +4.1 ps of setup slack at SS and +7.2 ps of hold slack
+  at FF. The path that holds the slack is internal, from the mask register to bank 7's tag SRAM
+  write data, and no port budget changed.
+- The hand-off package of the ECO layout is made by ``make eco-handoff`` in
+  ``build/eco/handoff/``, in the layout below, with the ECO's views, power and drop maps.
+
+The rest of this document gives route-6's figures, which the ECO layout keeps within the
+differences above.
+
 Hand-off package
 ----------------
 
