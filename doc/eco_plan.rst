@@ -131,3 +131,14 @@ patched synthesis. ``make signoff`` runs the project's own scripts on the ECO la
 power ratios of three seeds a load, gated flops, SLVT share, drop at 1.25 times full load, SRAM
 enables, SRAM supply straps, insertion delay and skew, the reset check and scan shift through
 every chain.
+
+Outcome
+-------
+
+The ECO as built follows these steps with two additions, both recorded in the run eco-1. The
+patch's long nets get repeaters on placement estimates before routing, because repair does not cut
+a routed net for length, and a last stage on the routed database takes base hold buffers on the
+latest paths one size down where the fast corners keep their hold. The mask bits cost more than
+the estimate: about 150 ps from the register block to the far banks and 190 ps in the select
+before repair. The layout adds 679 cells against the estimate of 350 and the goal of 700, and
+sign-off reads +4.1 ps of setup at SS.
