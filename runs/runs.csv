@@ -32,3 +32,4 @@ release-2,route-6 at 99139b4,release run (SIGNOFF PASS) and hand-off package,+46
 signoff-6,route-6 rebuilt from an empty build for release 1.2,sign-off of route-6 on the corrected bench (SIGNOFF PASS),+46.6,0,+5.8 (FF),0,0,52665,signoff-6.rst
 eco-1,route-6 with the patched synthesis (70797 cells),ECO layout of release 1.2 (final database),+5.1,0,+7.5 (FF),0,0,52748,eco-1.rst
 signoff-7,eco-1,sign-off of the ECO layout in sf_slice_eco1 (SIGNOFF PASS),+4.1,0,+7.2 (FF),0,0,52748,signoff-7.rst
+release-3,eco-1 at 1eb094e,release run of sf_slice_eco1 (SIGNOFF PASS) and hand-off package,+4.1,0,+7.2 (FF),0,0,52748,release-3.rst

@@ -58,7 +58,9 @@ corrected testbench, gave SIGNOFF PASS with every figure of release 1.1's record
 quarter run's accepted rate of 0.25 a cycle added (signoff-6). The ECO layout gave SIGNOFF PASS in
 its own configuration (signoff-7), which includes the locked limits, proves the ECO netlist against
 the patched synthesis, and finds ports, pins, pin order, outline, placement and the clock tree
-unchanged from route-6 but for the 90 swept cells and the 48 new sinks that it lists.
+unchanged from route-6 but for the 90 swept cells and the 48 new sinks that it lists. The release
+run of that configuration then passed with nothing pending and the record compared (release-3),
+and `make eco-handoff` made the ECO layout's hand-off package from the same clean commit.
 
 The ECO adds 347 cells and 48 flops from the netlist patch and 284 buffers from placement and
 repair, sweeps 90 cells of the former decision, swaps 1,360 start cells in place (SLVT twins and
@@ -69,8 +71,9 @@ from the register block to the far banks and then through a 16-to-1 select, on a
 
 Open, none of them a failed check of the sign-off command:
 
-- Two mutants of the sign-off command's draw survive on both configurations: the results clock
-  gate of one bank held open, through its enable (bank 2) or its test enable (bank 5).
+- Two mutants of the sign-off command's draw survived signoff-6 and signoff-7, and one the release
+  run: the results clock gate of one bank held open, through its enable (bank 2) or its test
+  enable (bank 5).
   `make mutant-proof` proves, bank by bank, that the enable held at 1 changes no output. On a
   loaded machine the command's own proof of these mutants runs out of time.
 - The ECO keeps 4.1 ps of setup at SS at sign-off, on bank 7's tag SRAM write data, and 1,360
