@@ -10,6 +10,7 @@ module sf_bank #(
   input  logic        cfg_par_inject,
   input  logic        cfg_pat_inject,
   input  logic [1:0]  cfg_threshold,
+  input  logic [15:0] cfg_mig_mask,
 
   input  logic        push_valid,
   input  logic [63:0] push_data,
@@ -542,6 +543,11 @@ module sf_bank #(
     .sharer_any        (sharer_any)
   );
 
+  // migratory grant allowed for the requester
+  // The net is kept, so that the layout's patch can hang the bank's decision on it.
+  (* keep *) logic mig_allowed;
+  assign mig_allowed = cfg_mig_en & cfg_mig_mask[upd_core];
+
   sf_bank_update u_update (
     .is_pattern        (upd_pattern),
     .promote           (upd_promote),
@@ -556,7 +562,7 @@ module sf_bank #(
     .tag_parity        (upd_tag_parity),
     .reserved          (upd_reserved),
     .set_valid         (upd_set_valid || pair_wrote),
-    .cfg_mig_en        (cfg_mig_en),
+    .cfg_mig_en        (mig_allowed),
     .cfg_par_inject    (cfg_par_inject),
     .tag_word          (tag_word),
     .sharer_word       (sharer_word),

@@ -20,6 +20,7 @@ module sf_csr #(
   output logic                 cfg_par_inject,
   output logic                 cfg_pat_inject,
   output logic [1:0]           cfg_threshold,
+  output logic [15:0]          cfg_mig_mask,
   output logic                 config_needed,
 
   input  logic                 ev_request,
@@ -41,11 +42,13 @@ module sf_csr #(
   localparam logic [3:0] INDEX_CTRL = 4'd1;
   localparam logic [3:0] INDEX_THRESHOLD = 4'd2;
   localparam logic [3:0] INDEX_STATUS = 4'd3;
-  localparam logic [3:0] INDEX_LAST = 4'd12;
+  localparam logic [3:0] INDEX_COUNTER_LAST = 4'd12;
+  localparam logic [3:0] INDEX_MIG_MASK = 4'd13;
+  localparam logic [3:0] INDEX_LAST = 4'd13;
 
   // handshake levels
   logic                        config_request;
-  logic [4:0]                  config_hold;
+  logic [20:0]                 config_hold;
   logic                        read_request;
   logic [3:0]                  read_index;
   logic                        read_clear;
@@ -275,11 +278,12 @@ module sf_csr #(
       cfg_par_inject <= 1'b0;
       cfg_pat_inject <= 1'b0;
       cfg_threshold <= 2'd2;
+      cfg_mig_mask <= 16'hFFFF;
     end else begin
       if (config_take) begin
         config_ack <= 1'b1;
         config_needed <= 1'b0;
-        {cfg_mig_en, cfg_par_inject, cfg_pat_inject, cfg_threshold} <= config_hold;
+        {cfg_mig_mask, cfg_mig_en, cfg_par_inject, cfg_pat_inject, cfg_threshold} <= config_hold;
       end else if (!config_request_seen && config_ack) begin
         config_ack <= 1'b0;
       end
@@ -357,6 +361,7 @@ module sf_csr #(
   logic        par_inject;
   logic        pat_inject;
   logic [1:0]  threshold;
+  logic [15:0] mig_mask;
   logic        config_dirty;
   logic        config_start;
   logic        read_start;
@@ -383,10 +388,12 @@ module sf_csr #(
   assign mapped = (apb_paddr[11:6] == 6'd0) & (apb_paddr[1:0] == 2'd0) & (index <= INDEX_LAST);
   assign core_down = config_needed_seen | !armed_seen;
 
-  assign config_write = setup & mapped & apb_pwrite & ((index == INDEX_CTRL) | (index == INDEX_THRESHOLD));
+  assign config_write = setup & mapped & apb_pwrite
+                      & ((index == INDEX_CTRL) | (index == INDEX_THRESHOLD) | (index == INDEX_MIG_MASK));
   assign status_clear = apb_pwrite & (index == INDEX_STATUS) & apb_pwdata[0];
-  assign core_access = mapped & (apb_pwrite ? ((index == INDEX_CTRL) | (index == INDEX_THRESHOLD) | status_clear)
-                                            : (index >= INDEX_STATUS));
+  assign core_access = mapped & (apb_pwrite ? ((index == INDEX_CTRL) | (index == INDEX_THRESHOLD)
+                                               | (index == INDEX_MIG_MASK) | status_clear)
+                                            : ((index >= INDEX_STATUS) & (index <= INDEX_COUNTER_LAST)));
 
   // APB clock
   // Every register here changes only on an access, a configuration transfer or a counter read
@@ -408,13 +415,16 @@ module sf_csr #(
       par_inject <= 1'b0;
       pat_inject <= 1'b0;
       threshold <= 2'd2;
+      mig_mask <= 16'hFFFF;
     end else if (config_write) begin
       if (index == INDEX_CTRL) begin
         mig_en <= apb_pwdata[0];
         par_inject <= apb_pwdata[1];
         pat_inject <= apb_pwdata[2];
-      end else begin
+      end else if (index == INDEX_THRESHOLD) begin
         threshold <= apb_pwdata[1:0];
+      end else begin
+        mig_mask <= apb_pwdata[15:0];
       end
     end
   end
@@ -442,7 +452,7 @@ module sf_csr #(
 
   always_ff @(posedge apb_gated_clk) begin
     if (config_start) begin
-      config_hold <= {mig_en, par_inject, pat_inject, threshold};
+      config_hold <= {mig_mask, mig_en, par_inject, pat_inject, threshold};
     end
   end
 
@@ -488,9 +498,10 @@ module sf_csr #(
       end else if (!core_access) begin
         respond = 1'b1;
         case (index)
-          INDEX_ID: respond_data = {20'd0, 4'(NUM_BANKS), 8'h5F};
+          INDEX_ID: respond_data = {16'd0, 4'd1, 4'(NUM_BANKS), 8'h5F};
           INDEX_CTRL: respond_data = {29'd0, pat_inject, par_inject, mig_en};
           INDEX_THRESHOLD: respond_data = {30'd0, threshold};
+          INDEX_MIG_MASK: respond_data = {16'd0, mig_mask};
           default: respond_data = '0;
         endcase
         if (apb_pwrite) begin

@@ -45,6 +45,7 @@ module sf_slice #(
   logic                       cfg_par_inject;
   logic                       cfg_pat_inject;
   logic [1:0]                 cfg_threshold;
+  logic [15:0]                cfg_mig_mask;
   logic                       config_needed;
 
   logic [NUM_BANKS-1:0]       push_valid;
@@ -130,6 +131,7 @@ module sf_slice #(
       .cfg_par_inject    (cfg_par_inject),
       .cfg_pat_inject    (cfg_pat_inject),
       .cfg_threshold     (cfg_threshold),
+      .cfg_mig_mask      (cfg_mig_mask),
       .push_valid        (push_valid[bank]),
       .push_data         (push_data),
       .queue_credit      (queue_credit[bank]),
@@ -221,6 +223,7 @@ module sf_slice #(
     .cfg_par_inject    (cfg_par_inject),
     .cfg_pat_inject    (cfg_pat_inject),
     .cfg_threshold     (cfg_threshold),
+    .cfg_mig_mask      (cfg_mig_mask),
     .config_needed     (config_needed),
     .ev_request        (ev_request),
     .ev_snoop          (ev_snoop),

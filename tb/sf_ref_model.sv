@@ -193,6 +193,23 @@ package sf_ref_pkg;
     longint cycle;
   endclass
 
+  // The core takes a configuration bundle in some cycle from earliest to latest, and each
+  // request uses the bundle that is current in its UPD cycle.
+  class sf_bundle;
+    bit mig_en;
+    bit [15:0] mig_mask;
+    longint earliest;
+    longint latest;
+    longint number;
+  endclass
+
+  // a grant that waits until the bank's head request is settled
+  class sf_parked;
+    bit [11:0] txn;
+    bit [3:0] code;
+    longint cycle;
+  endclass
+
   typedef struct {
     bit [3:0] code;
     bit held;
@@ -204,6 +221,7 @@ package sf_ref_pkg;
     bit [39:0] snp_addr;
     bit tracked;
     bit migratory_grant;
+    bit predicted_line;
     bit lookup;
     int way;
     bit write_way;
@@ -222,10 +240,18 @@ package sf_ref_pkg;
     bit verbose;
 
     // configuration as the core domain holds it
-    bit cfg_mig_en;
     bit cfg_par_inject;
     bit cfg_pat_inject;
     bit [1:0] cfg_threshold;
+
+    // MIG_EN and MIG_MASK as the APB side holds them, and the bundles that carry them
+    bit apb_mig_en;
+    bit [15:0] apb_mig_mask;
+    sf_bundle bundles[$];
+    longint bundle_count;
+
+    // the oldest bundle that each bank can still be using, as its ops so far show
+    longint bundle_floor[8];
 
     // directory
     bit [27:0] dir_tag[8][256][8];
@@ -253,6 +279,14 @@ package sf_ref_pkg;
     sf_entry held_grants[int];
     sf_entry by_id[int];
     sf_event deferred[$];
+    sf_parked parked[$];
+    bit releasing;
+
+    // predicted lines read with the prediction refused, those read while either bundle could
+    // be current, and grants that waited for them
+    longint refused_predictions;
+    longint open_predictions;
+    longint parked_grants;
 
     longint counters[NUM_COUNTERS];
     bit status_tag_parity;
@@ -264,7 +298,6 @@ package sf_ref_pkg;
     function new(int banks);
       num_banks = banks;
       verbose = 0;
-      cfg_mig_en = 1;
       cfg_par_inject = 0;
       cfg_pat_inject = 0;
       cfg_threshold = 2;
@@ -272,6 +305,13 @@ package sf_ref_pkg;
       foreach (pattern_writes[b, s]) pattern_writes[b][s] = 0;
       upset_set = -1;
       upset_write = 0;
+      apb_mig_en = 1;
+      apb_mig_mask = 16'hffff;
+      bundle_count = 0;
+      releasing = 0;
+      refused_predictions = 0;
+      open_predictions = 0;
+      parked_grants = 0;
       reset();
     endfunction
 
@@ -300,19 +340,123 @@ package sf_ref_pkg;
       held_grants.delete();
       by_id.delete();
       deferred.delete();
+      parked.delete();
       for (int i = 0; i < NUM_COUNTERS; i++) counters[i] = 0;
       status_tag_parity = 1'b0;
+
+      // the core takes the whole configuration again before it accepts a request
+      bundles.delete();
+      bundle_sent(apb_mig_en, apb_mig_mask, 0);
+      bundles[0].latest = 0;
+      foreach (bundle_floor[b]) bundle_floor[b] = bundles[0].number;
     endfunction
 
-    function void set_config(bit mig_en, bit par_inject, bit pat_inject, bit [1:0] threshold);
-      cfg_mig_en = mig_en;
+    function void set_config(bit par_inject, bit pat_inject, bit [1:0] threshold);
       cfg_par_inject = par_inject;
       cfg_pat_inject = pat_inject;
       cfg_threshold = threshold;
     endfunction
 
+    // the APB side sends a bundle, which the core can take from this cycle on
+    function void bundle_sent(bit mig_en, bit [15:0] mig_mask, longint cycle);
+      sf_bundle bundle;
+      apb_mig_en = mig_en;
+      apb_mig_mask = mig_mask;
+      bundle = new();
+      bundle.mig_en = mig_en;
+      bundle.mig_mask = mig_mask;
+      bundle.earliest = cycle;
+      bundle.latest = NEVER;
+      bundle.number = bundle_count++;
+      bundles.push_back(bundle);
+    endfunction
+
+    // a write that completes shows that the core has taken its bundle and every one before it
+    function void bundle_taken(longint cycle);
+      foreach (bundles[k]) if (bundles[k].latest > cycle) bundles[k].latest = cycle;
+    endfunction
+
+    // Bundle k can be current in the request's UPD cycle, which lies from three cycles after the
+    // acceptance to the cycle before the grant or snoop that settles the request, and the bank
+    // has not yet used a newer one.
+    function bit bundle_possible(int k, sf_request request, longint cycle);
+      longint first;
+      longint last;
+      longint next_latest;
+      first = request.accepted + 3;
+      last = cycle - 1;
+      if (last < first) last = first;
+      next_latest = (k + 1 < bundles.size()) ? bundles[k + 1].latest : NEVER;
+      if (bundles[k].number < bundle_floor[request.bank]) return 0;
+      return bundles[k].earliest <= last && first < next_latest && bundles[k].earliest < next_latest;
+    endfunction
+
+    function bit bundle_predicts(int k, sf_request request);
+      return bundles[k].mig_en && bundles[k].mig_mask[request.core];
+    endfunction
+
+    // bit 1 is set when a possible bundle grants the prediction to the request's core, bit 0 when
+    // one refuses it
+    function bit [1:0] prediction_options(sf_request request, longint cycle);
+      bit [1:0] options;
+      options = '0;
+      foreach (bundles[k]) begin
+        if (bundle_possible(k, request, cycle)) begin
+          if (bundle_predicts(k, request)) options[1] = 1'b1;
+          else options[0] = 1'b1;
+        end
+      end
+      return options;
+    endfunction
+
+    // A bank changes over to each bundle once, in the order of its ops, so a decision moves the
+    // floor up to the oldest possible bundle that gives it.
+    function void bundle_used(sf_request request, bit predicted, longint cycle);
+      foreach (bundles[k]) begin
+        if (bundle_possible(k, request, cycle) && bundle_predicts(k, request) == predicted) begin
+          bundle_floor[request.bank] = bundles[k].number;
+          return;
+        end
+      end
+      bench_fail($sformatf("bank %0d %s the prediction with no bundle that it can still use: %s", request.bank,
+                           predicted ? "granted" : "refused", request.describe()));
+    endfunction
+
+    // Where either bundle may have been used, the snoop or the request's own grant tells which.
+    // A grant of a later request shows that the head was not retried, so a snoop for its line
+    // that waits for a grant is the head's own.
+    function bit settled_prediction(sf_request request, longint cycle, int trigger, sf_request trigger_request,
+                                    bit [3:0] trigger_code, bit [1:0] snoop_opcode);
+      bit [1:0] options;
+      sf_event item;
+      options = prediction_options(request, cycle);
+      if (options != 2'b11) return options[1];
+      if (trigger == TRIGGER_SNOOP) return snoop_opcode == SNP_INVALID;
+      if (trigger_request == request) return trigger_code == GNT_MIGRATORY;
+      if (waiting_snoop(request.bank, item) && same_line(item.addr, request.addr)) return item.opcode == SNP_INVALID;
+      return 1'b1;
+    endfunction
+
+    // A grant of a later request cannot tell which row the bank's head took when it may have
+    // used either bundle, because both rows hold the head's grant for a snoop. Such a grant
+    // waits for the head's snoop or grant.
+    function bit prediction_blocked(sf_request request, longint cycle);
+      sf_request head;
+      sf_outcome result;
+      sf_event item;
+      bit required;
+      bit allowed;
+      if (waiting[request.bank].size() == 0) return 0;
+      head = waiting[request.bank][0];
+      if (head == request || prediction_options(head, cycle) != 2'b11) return 0;
+      if (waiting_snoop(request.bank, item) && same_line(item.addr, head.addr)) return 0;
+      result = evaluate(head, 1'b1);
+      retry_window(head, result, cycle, required, allowed);
+      return result.predicted_line && !required;
+    endfunction
+
     function bit quiet();
-      if (deferred.size() != 0) return 0;
+      if (deferred.size() != 0 || parked.size() != 0) return 0;
       foreach (outstanding[txn]) return 0;
       foreach (held_grants[txn]) return 0;
       for (int b = 0; b < num_banks; b++) begin
@@ -330,6 +474,7 @@ package sf_ref_pkg;
       foreach (outstanding[txn]) text = {text, " [", outstanding[txn].describe(), "]"};
       foreach (held_grants[txn]) text = {text, $sformatf(" [held txn %03h]", txn)};
       foreach (deferred[i]) text = {text, $sformatf(" [deferred %s id %03h]", deferred[i].snoop ? "snoop" : "response", deferred[i].id)};
+      foreach (parked[i]) text = {text, $sformatf(" [parked grant txn %03h]", parked[i].txn)};
       for (int b = 0; b < num_banks; b++) begin
         for (int i = 0; i < entries[b].size(); i++) begin
           if (!entries[b][i].complete())
@@ -356,7 +501,7 @@ package sf_ref_pkg;
       if (verbose) $display("%0d model accept %s", cycle, request.describe());
     endfunction
 
-    function sf_outcome evaluate(sf_request request);
+    function sf_outcome evaluate(sf_request request, bit predict);
       sf_outcome result;
       int b;
       int s;
@@ -479,7 +624,7 @@ package sf_ref_pkg;
           result.sharers = others | me;
           result.code = GNT_SHARED;
           result.held = 1;
-        end else if (migratory[hit] && cfg_mig_en) begin
+        end else if (migratory[hit] && predict) begin
           result.snoop = 1;
           result.snp_opcode = SNP_INVALID;
           result.snp_target = others;
@@ -514,6 +659,8 @@ package sf_ref_pkg;
       end
 
       if (result.snoop) result.snp_addr = request.addr;
+      result.predicted_line = opcode == OP_READ_SHARED && others != 0 && migratory[hit] &&
+                              (old_state == ST_MODIFIED || old_state == ST_MIGRATORY);
       result.tracked = result.snoop && old_state == ST_MIGRATORY;
       result.tag_changed = result.state != old_state;
       result.plru = plru_touch(plru, hit);
@@ -609,7 +756,9 @@ package sf_ref_pkg;
       bit retry;
 
       request = waiting[b].pop_front();
-      result = evaluate(request);
+      result = evaluate(request, settled_prediction(request, cycle, trigger, trigger_request, trigger_code,
+                                                    snoop_opcode));
+      if (result.predicted_line && prediction_options(request, cycle) == 2'b11) open_predictions++;
       retry_window(request, result, cycle, required, allowed);
       if (!result.opcode_error) pattern_read(b, int'(request.addr[11:4]));
 
@@ -635,6 +784,8 @@ package sf_ref_pkg;
       end
 
       apply(request, result);
+      if (result.predicted_line) bundle_used(request, result.migratory_grant, cycle);
+      if (result.predicted_line && !result.migratory_grant) refused_predictions++;
       if (result.code == GNT_ERROR) counters[CNT_ERROR]++;
       if (result.parity_error) status_tag_parity = 1;
       if (result.migratory_grant) counters[CNT_MIGRATORY]++;
@@ -675,13 +826,46 @@ package sf_ref_pkg;
     endfunction
 
     function void on_grant(bit [11:0] txn, bit [3:0] code, longint cycle);
+      sf_parked item;
+      item = new();
+      item.txn = txn;
+      item.code = code;
+      item.cycle = cycle;
+      parked.push_back(item);
+      release_parked();
+    endfunction
+
+    // grants are taken in the order seen, except that one which waits lets the others pass
+    function void release_parked();
+      bit progress;
+      if (releasing) return;
+      releasing = 1;
+      do begin
+        progress = 0;
+        for (int i = 0; i < parked.size() && !progress; i++) begin
+          if (take_grant(parked[i].txn, parked[i].code, parked[i].cycle)) begin
+            parked.delete(i);
+            progress = 1;
+          end
+        end
+      end while (progress);
+      releasing = 0;
+    endfunction
+
+    function bit take_grant(bit [11:0] txn, bit [3:0] code, longint cycle);
       sf_request request;
       sf_request expected;
       int b;
 
       if (deferred.size() != 0 && outstanding.exists(int'(txn)) && !held_grants.exists(int'(txn))) begin
         request = outstanding[int'(txn)];
-        while (waits(request)) advance(request.bank, TRIGGER_GRANT, request, code, '0, '0, '0, cycle);
+        while (waits(request)) begin
+          if (prediction_blocked(request, cycle)) begin
+            parked_grants++;
+            return 0;
+          end
+          advance(request.bank, TRIGGER_GRANT, request, code, '0, '0, '0, cycle);
+        end
         replay_deferred();
       end
 
@@ -703,7 +887,7 @@ package sf_ref_pkg;
           outstanding.delete(int'(txn));
         end
         replay_deferred();
-        return;
+        return 1;
       end
 
       if (!outstanding.exists(int'(txn)))
@@ -718,6 +902,10 @@ package sf_ref_pkg;
         if (grant_stream[b].size() != 0) break;
         if (waiting[b].size() == 0)
           bench_fail($sformatf("grant %s for txn %03h not expected", code_name(code), txn));
+        if (prediction_blocked(request, cycle)) begin
+          parked_grants++;
+          return 0;
+        end
         advance(b, TRIGGER_GRANT, request, code, '0, '0, '0, cycle);
       end
 
@@ -731,6 +919,7 @@ package sf_ref_pkg;
       if (cycle - request.accepted > latency_max) latency_max = cycle - request.accepted;
       outstanding.delete(int'(txn));
       replay_deferred();
+      return 1;
     endfunction
 
     function bit snoop_matches(sf_outcome result, bit [39:0] addr, bit [1:0] opcode, bit [15:0] target);
@@ -747,12 +936,12 @@ package sf_ref_pkg;
       bit required;
       bit allowed;
       if (waiting[b].size() == 0) return 0;
-      result = evaluate(waiting[b][0]);
+      result = evaluate(waiting[b][0], settled_prediction(waiting[b][0], cycle, TRIGGER_SNOOP, null, '0, opcode));
       retry_window(waiting[b][0], result, cycle, required, allowed);
       if (!allowed || required) return 0;
       if (!result.snoop) return 1;
       if (!snoop_matches(result, addr, opcode, target) || waiting[b].size() < 2) return 0;
-      next = evaluate(waiting[b][1]);
+      next = evaluate(waiting[b][1], settled_prediction(waiting[b][1], cycle, TRIGGER_SNOOP, null, '0, opcode));
       retry_window(waiting[b][1], next, cycle, required, allowed);
       return !required && snoop_matches(next, addr, opcode, target);
     endfunction
@@ -774,6 +963,7 @@ package sf_ref_pkg;
       item.cycle = cycle;
       deferred.push_back(item);
       replay_deferred();
+      release_parked();
     endfunction
 
     function bit deferred_id(bit [11:0] id);
@@ -781,17 +971,36 @@ package sf_ref_pkg;
       return 0;
     endfunction
 
+    // a snoop that must wait holds back the later events of its own bank only
     function void replay_deferred();
+      sf_event keep[$];
+      bit blocked[8];
+      foreach (blocked[b]) blocked[b] = 1'b0;
       while (deferred.size() != 0) begin
         sf_event item;
-        item = deferred[0];
-        if (item.snoop) begin
-          if (!take_snoop(item.addr, item.opcode, item.target, item.id, item.cycle)) return;
-        end else begin
-          take_response(item.id, item.response, item.cycle);
+        int b;
+        item = deferred.pop_front();
+        b = item.snoop ? bank_of(item.addr, num_banks) : int'(item.id[5:3]);
+        if (blocked[b]) keep.push_back(item);
+        else if (!item.snoop) take_response(item.id, item.response, item.cycle);
+        else if (!take_snoop(item.addr, item.opcode, item.target, item.id, item.cycle)) begin
+          blocked[b] = 1'b1;
+          keep.push_back(item);
         end
-        void'(deferred.pop_front());
       end
+      deferred = keep;
+    endfunction
+
+    // the first snoop seen for the bank and not yet matched, when the bank expects none
+    function bit waiting_snoop(int b, output sf_event item);
+      if (snoop_stream[b].size() != 0) return 0;
+      foreach (deferred[i]) begin
+        if (deferred[i].snoop && bank_of(deferred[i].addr, num_banks) == b) begin
+          item = deferred[i];
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     function bit take_snoop(bit [39:0] addr, bit [1:0] opcode, bit [15:0] target, bit [11:0] id,
@@ -888,11 +1097,17 @@ package sf_ref_pkg;
 
     // drop entries that the slice has surely freed
     function void prune(longint cycle);
+      longint oldest;
       for (int b = 0; b < num_banks; b++) begin
         for (int i = entries[b].size() - 1; i >= 0; i--) begin
           if (entries[b][i].free_latest() + 64 < cycle) entries[b].delete(i);
         end
       end
+
+      // a bundle is no longer needed once its successor was surely taken before every open request
+      oldest = cycle;
+      foreach (outstanding[txn]) if (outstanding[txn].accepted < oldest) oldest = outstanding[txn].accepted;
+      while (bundles.size() > 1 && bundles[1].latest < oldest) void'(bundles.pop_front());
     endfunction
 
     function bit line_migratory(bit [39:0] addr);

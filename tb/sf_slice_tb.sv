@@ -11,6 +11,8 @@ module sf_slice_tb;
   localparam bit [11:0] REG_THRESHOLD = 12'h008;
   localparam bit [11:0] REG_STATUS = 12'h00c;
   localparam bit [11:0] REG_COUNTERS = 12'h010;
+  localparam bit [11:0] REG_CNT_MIGRATORY = 12'h01c;
+  localparam bit [11:0] REG_MIG_MASK = 12'h034;
 
   logic clk;
   logic rst_n;
@@ -79,13 +81,17 @@ module sf_slice_tb;
   real period_ns;
   longint cycle;
   int num_banks;
+  bit clk_held;
 
-  // clocks
+  // clocks, with clk stopped low while clk_held is set
   initial begin
     period_ns = 0.8333;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clk_held) clk = ~clk;
+    end
   end
 
   initial begin
@@ -296,6 +302,9 @@ module sf_slice_tb;
     wait_cycles(4);
   endtask
 
+  // wait states of the last transfer
+  int apb_waits;
+
   task automatic apb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] data,
                               output bit [31:0] read_data, output bit error, output int waits);
     @(negedge pclk);
@@ -315,6 +324,7 @@ module sf_slice_tb;
     end
     read_data = apb_prdata;
     error = apb_pslverr;
+    apb_waits = waits;
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -326,24 +336,35 @@ module sf_slice_tb;
   bit shadow_par_inject;
   bit shadow_pat_inject;
   bit [1:0] shadow_threshold;
+  bit [15:0] shadow_mig_mask;
 
-  task automatic apb_write(bit [11:0] addr, bit [31:0] data, bit expect_error = 1'b0);
+  // A failed CTRL, THRESHOLD or MIG_MASK write still reaches the core with the next bundle.
+  // The window of a bundle is widened by two cycles each way, so that the edges at which
+  // the bench counts cycles never decide it.
+  task automatic apb_write_either(bit [11:0] addr, bit [31:0] data, output bit error);
     bit [31:0] read_data;
-    bit error;
     int waits;
-    apb_transfer(1'b1, addr, data, read_data, error, waits);
-    if (error != expect_error)
-      bench_fail($sformatf("APB write %03h = %08h: pslverr %0d, expected %0d", addr, data, error, expect_error));
-
-    // a failed CTRL or THRESHOLD write still reaches the core with the next bundle
+    bit bundle;
+    bundle = addr == REG_CTRL || addr == REG_THRESHOLD || addr == REG_MIG_MASK;
     if (addr == REG_CTRL) begin
       shadow_mig_en = data[0];
       shadow_par_inject = data[1];
       shadow_pat_inject = data[2];
     end
     if (addr == REG_THRESHOLD) shadow_threshold = data[1:0];
+    if (addr == REG_MIG_MASK) shadow_mig_mask = data[15:0];
+    if (bundle) model.bundle_sent(shadow_mig_en, shadow_mig_mask, cycle - 2);
+    apb_transfer(1'b1, addr, data, read_data, error, waits);
+    if (bundle && !error) model.bundle_taken(cycle + 2);
     if (!error && addr == REG_STATUS && data[0]) model.status_tag_parity = 1'b0;
-    model.set_config(shadow_mig_en, shadow_par_inject, shadow_pat_inject, shadow_threshold);
+    model.set_config(shadow_par_inject, shadow_pat_inject, shadow_threshold);
+  endtask
+
+  task automatic apb_write(bit [11:0] addr, bit [31:0] data, bit expect_error = 1'b0);
+    bit error;
+    apb_write_either(addr, data, error);
+    if (error != expect_error)
+      bench_fail($sformatf("APB write %03h = %08h: pslverr %0d, expected %0d", addr, data, error, expect_error));
   endtask
 
   // up to two wait states are allowed while the APB reset synchronizer releases
@@ -354,7 +375,7 @@ module sf_slice_tb;
     int allowed;
     allowed = ($realtime - apb_release_time < 25.0) ? 2 : 0;
     apb_transfer(1'b0, addr, 32'h0, data, error, waits);
-    if (addr <= REG_THRESHOLD && waits > allowed)
+    if ((addr <= REG_THRESHOLD || addr == REG_MIG_MASK) && waits > allowed)
       bench_fail($sformatf("APB read %03h took %0d wait states", addr, waits));
   endtask
 
@@ -368,19 +389,21 @@ module sf_slice_tb;
   endtask
 
   function automatic bit [31:0] model_register(bit [11:0] addr);
-    if (addr == REG_ID) return {20'h0, 4'(num_banks), 8'h5f};
+    if (addr == REG_ID) return {16'h0, 4'h1, 4'(num_banks), 8'h5f};
     if (addr == REG_CTRL) return {29'h0, shadow_pat_inject, shadow_par_inject, shadow_mig_en};
     if (addr == REG_THRESHOLD) return {30'h0, shadow_threshold};
+    if (addr == REG_MIG_MASK) return {16'h0, shadow_mig_mask};
     if (addr == REG_STATUS) return {31'h0, model.status_tag_parity};
     if (addr >= REG_COUNTERS && addr < REG_COUNTERS + 4 * NUM_COUNTERS)
       return 32'(model.counters[(addr - REG_COUNTERS) / 4]);
     return 32'h0;
   endfunction
 
-  task automatic check_registers(string where);
+  task automatic check_registers(string where, bit with_mask = 1'b0);
     bit [31:0] data;
     bit error;
-    for (bit [11:0] addr = REG_ID; addr < REG_COUNTERS + 4 * NUM_COUNTERS; addr += 4) begin
+    for (bit [11:0] addr = REG_ID; addr < REG_COUNTERS + 4 * NUM_COUNTERS || (with_mask && addr == REG_MIG_MASK);
+         addr += 4) begin
       apb_read(addr, data, error);
       if (error || data !== model_register(addr))
         bench_fail($sformatf("%s: register %03h reads %08h (pslverr %0d), model %08h", where, addr, data, error,
@@ -418,19 +441,25 @@ module sf_slice_tb;
     join_none
   endtask
 
+  // the master is reset with the slave, so a transfer in progress is dropped
   task automatic apb_reset(int length);
     @(negedge pclk);
     #2.5;
     presetn = 1'b0;
-    repeat (length) @(posedge pclk);
-    #2.5;
-    presetn = 1'b1;
-    apb_release_time = $realtime;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
     shadow_mig_en = 1'b1;
     shadow_par_inject = 1'b0;
     shadow_pat_inject = 1'b0;
     shadow_threshold = 2'd2;
-    model.set_config(shadow_mig_en, shadow_par_inject, shadow_pat_inject, shadow_threshold);
+    shadow_mig_mask = 16'hffff;
+    model.bundle_sent(shadow_mig_en, shadow_mig_mask, cycle - 2);
+    repeat (length) @(posedge pclk);
+    #2.5;
+    presetn = 1'b1;
+    apb_release_time = $realtime;
+    model.set_config(shadow_par_inject, shadow_pat_inject, shadow_threshold);
   endtask
 
   task automatic start_up();
@@ -452,6 +481,7 @@ module sf_slice_tb;
     shadow_par_inject = 1'b0;
     shadow_pat_inject = 1'b0;
     shadow_threshold = 2'd2;
+    shadow_mig_mask = 16'hffff;
     repeat (6) @(posedge pclk);
     #2.5;
     presetn = 1'b1;
@@ -466,7 +496,7 @@ module sf_slice_tb;
     bit [31:0] data;
     bit error;
     apb_read(REG_ID, data, error);
-    if (error || data[7:0] != 8'h5f || data[11:8] < 4 || data[11:8] > 8 || data[31:12] != 0)
+    if (error || data[7:0] != 8'h5f || data[11:8] < 4 || data[11:8] > 8 || data[15:12] != 1 || data[31:16] != 0)
       bench_fail($sformatf("ID reads %08h", data));
     num_banks = int'(data[11:8]);
     model.num_banks = num_banks;
@@ -486,6 +516,19 @@ module sf_slice_tb;
     drain(where);
   endtask
 
+  // Case files are read from the sources that the bench was compiled from, so that a patched
+  // copy of the sources replays its own cases.
+  function automatic string source_path(string file);
+    string bench;
+    int length;
+    bench = `__FILE__;
+    length = bench.len() - 17;
+    if (file.len() != 0 && file[0] == "/") return file;
+    if (length < 0 || bench.substr(length, bench.len() - 1) != "tb/sf_slice_tb.sv")
+      bench_fail($sformatf("the bench was compiled from %s, not from tb/sf_slice_tb.sv", bench));
+    return {bench.substr(0, length - 1), file};
+  endfunction
+
   // directed sequences
   logic [63:0] sequence_words[0:1023];
   string sequence_name;
@@ -501,7 +544,7 @@ module sf_slice_tb;
   task automatic run_sequence(string file, int rounds, bit each_bank = 1'b0);
     bit [39:0] mask;
     for (int i = 0; i < 1024; i++) sequence_words[i] = '0;
-    $readmemh(file, sequence_words);
+    $readmemh(source_path(file), sequence_words);
     if (sequence_words[0] == 0) bench_fail($sformatf("sequence %s is empty or missing", file));
     sequence_name = file;
     if (each_bank) rounds = (num_banks == 8 || num_banks == 4) ? num_banks : 1;
@@ -586,6 +629,7 @@ module sf_slice_tb;
   initial begin
     x_check = 1'b0;
     port_quiet = 1'b0;
+    clk_held = 1'b0;
     cycle = 0;
     seen_reset_n = 1'b0;
     seen_accept = 1'b0;
@@ -634,6 +678,10 @@ module sf_slice_tb;
       "quarter": run_quarter();
       "idle": run_idle();
       "migratory": run_migratory();
+      "mig_mask": run_mig_mask();
+      "decode": decode();
+      "held_grant_across_mask_write": held_grant_across_mask_write();
+      "apb_reset_in_mask_write": apb_reset_in_mask_write();
       "same_set": run_same_set();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
@@ -652,6 +700,11 @@ module sf_slice_tb;
              model.counters[CNT_SNOOP], model.counters[CNT_DROPPED], model.counters[CNT_PATTERN_PARITY]);
     $display("FIGURE ready_recovery_ns %0.1f", ready_recovery_max_ns);
     $display("FIGURE cycles %0d", cycle);
+
+    // MIG_MASK is read after the figures, which then stay those of release 1.1's runs
+    apb_expect(REG_MIG_MASK, model_register(REG_MIG_MASK));
+    $display("predictions: %0d refused, %0d while either bundle could be current, %0d grants waited for them",
+             model.refused_predictions, model.open_predictions, model.parked_grants);
     $display("BENCH PASS");
     $finish;
   end
@@ -766,6 +819,419 @@ module sf_slice_tb;
     run_each_bank("tests/cases/migratory_dirty_answers.hex");
     run_each_bank("tests/cases/tracked_entries.hex");
     run_each_bank("tests/cases/migratory_detection.hex");
+    run_mig_mask();
+  endtask
+
+  // per-core prediction mask
+  task automatic run_mig_mask();
+    decode();
+    run_each_bank("tests/cases/migratory_mask.hex");
+    run_each_bank("tests/cases/migratory_mask_detection.hex");
+    run_case("tests/cases/migratory_mask.txt");
+    mask_counter();
+    mask_in_traffic();
+    held_grant_across_mask_write();
+    mask_change_within_pair();
+    apb_reset_in_mask_write();
+    core_reset_in_mask_write();
+    mask_random_traffic();
+  endtask
+
+  // a request of the core for the line is still to be sent or answered
+  function automatic bit line_open(int core, bit [39:0] addr);
+    if (cores.line_busy(core, addr)) return 1;
+    foreach (cores.intents[core][i]) if (cores.line_key(cores.intents[core][i].addr) == cores.line_key(addr)) return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_line(int core, bit [39:0] addr, string where);
+    int waited;
+    waited = 0;
+    wait_cycles(1);
+    while (line_open(core, addr)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 20000) bench_fail($sformatf("%s: no grant for core %0d, open:%s", where, core, model.open_items()));
+    end
+  endtask
+
+  // One core writes the line, and then the other and the first by turns read and write it,
+  // once for each step of THRESHOLD. The line is then Modified with its migratory bit set.
+  task automatic predicted_line(bit [39:0] addr, int first, int second);
+    cores.add_intent(first, WANT_WRITE, addr);
+    wait_line(first, addr, "first writer");
+    for (int round = 0; round < int'(shadow_threshold); round++) begin
+      int core;
+      core = (round % 2 == 0) ? second : first;
+      cores.add_intent(core, WANT_READ, addr);
+      wait_line(core, addr, "reader");
+      cores.add_intent(core, WANT_WRITE, addr);
+      wait_line(core, addr, "writer");
+    end
+    if (!model.line_migratory(addr)) bench_fail($sformatf("line %010h is not predicted", addr));
+  endtask
+
+  // ExclusiveMigratory leaves the reader exclusive, the other row leaves it shared
+  task automatic expect_read(int core, bit [39:0] addr, bit predicted, string where);
+    bit [1:0] state;
+    cores.add_intent(core, WANT_READ, addr);
+    wait_line(core, addr, where);
+    state = cores.state_of(core, addr);
+    if (state != (predicted ? LINE_E : LINE_S))
+      bench_fail($sformatf("%s: core %0d read predicted line %010h and holds it in state %0d, expected %s", where,
+                           core, addr, state, predicted ? "exclusive" : "shared"));
+  endtask
+
+  // reset value, ID, the end of the map and the ignored upper write bits
+  task automatic decode();
+    bit [31:0] values[4];
+    values = '{32'hffff0000, 32'ha5a53c3c, 32'h0001ffff, 32'h80007ffe};
+    apb_expect(REG_MIG_MASK, 32'h0000ffff);
+    if (num_banks == 8) apb_expect(REG_ID, 32'h0000185f);
+    apb_expect(REG_MIG_MASK + 12'h4, 32'h0, 1'b1);
+    apb_write(REG_MIG_MASK + 12'h4, 32'h0000ffff, 1'b1);
+    check_registers("write beyond MIG_MASK", 1'b1);
+    foreach (values[i]) begin
+      apb_write(REG_MIG_MASK, values[i]);
+      if (apb_waits == 0) bench_fail($sformatf("MIG_MASK write of %08h completed with no wait state", values[i]));
+      apb_expect(REG_MIG_MASK, {16'h0, values[i][15:0]});
+    end
+    check_registers("MIG_MASK writes", 1'b1);
+    apb_write(REG_MIG_MASK, 32'h0000ffff);
+  endtask
+
+  // only grants that were made are counted
+  task automatic mask_counter();
+    bit [31:0] count;
+    bit error;
+    bit [39:0] line;
+    apb_write(REG_THRESHOLD, 32'd1);
+    apb_read(REG_CNT_MIGRATORY, count, error);
+    if (error) bench_fail("CNT_MIGRATORY read failed");
+    line = {28'h0051, 8'h50, 4'h3};
+    predicted_line(line, 1, 2);
+    apb_write(REG_MIG_MASK, 32'h0000fff7);
+    expect_read(3, line, 1'b0, "masked reader");
+    apb_expect(REG_CNT_MIGRATORY, count);
+
+    // the masked reader's own write still raises confidence
+    cores.add_intent(3, WANT_WRITE, line);
+    wait_line(3, line, "masked writer");
+    expect_read(4, line, 1'b1, "unmasked reader");
+    apb_expect(REG_CNT_MIGRATORY, count + 1);
+
+    // MIG_EN off with every core unmasked
+    line = {28'h0052, 8'h50, 4'h3};
+    apb_write(REG_MIG_MASK, 32'h0000ffff);
+    apb_write(REG_CTRL, 32'h0);
+    predicted_line(line, 5, 6);
+    expect_read(7, line, 1'b0, "prediction off");
+    apb_expect(REG_CNT_MIGRATORY, count + 1);
+    apb_write(REG_CTRL, 32'h1);
+    drain("mask counter");
+    apb_write(REG_THRESHOLD, 32'd2);
+  endtask
+
+  // one predicted line a bank, at threshold 1 line b is held by core 2b + 2 modulo 16
+  bit [39:0] mask_lines[8];
+
+  task automatic predicted_lines(int set, int first_tag);
+    for (int bank = 0; bank < num_banks; bank++) begin
+      mask_lines[bank] = line_in_bank(bank, set, first_tag);
+      predicted_line(mask_lines[bank], (2 * bank + 1) % NUM_CORES, (2 * bank + 2) % NUM_CORES);
+    end
+  endtask
+
+  task automatic mask_in_traffic();
+    apb_write(REG_THRESHOLD, 32'd1);
+    predicted_lines('h60, 'h600);
+    traffic_set_base = 176;
+    traffic_scramble = 1'b1;
+    traffic(1, 8, 48, 60, 4, 2);
+    wait_cycles(300);
+
+    // a request settled before the write uses the old bundle
+    expect_read(9, mask_lines[0], 1'b1, "before the mask write");
+
+    // The write completes only after the core has taken its bundle, so it must wait while clk
+    // is stopped, and every request accepted after it uses the new mask.
+    fork
+      apb_write(REG_MIG_MASK, 32'h0000fbff);
+      begin
+        wait (apb_psel === 1'b1);
+        clk_held = 1'b1;
+        repeat (30) begin
+          @(posedge pclk);
+          if (apb_pready === 1'b1) bench_fail("a MIG_MASK write completed while clk was stopped");
+        end
+        clk_held = 1'b0;
+      end
+    join
+    expect_read(10, mask_lines[1], 1'b0, "masked after the write");
+    expect_read(11, mask_lines[2], 1'b1, "unmasked after the write");
+
+    // a request that meets the write may use either bundle
+    fork
+      apb_write(REG_MIG_MASK, 32'h0000ffff);
+      begin
+        wait (apb_psel === 1'b1);
+        cores.add_intent(10, WANT_READ, mask_lines[3]);
+      end
+    join
+    wait_line(10, mask_lines[3], "read during the write");
+    expect_read(10, mask_lines[5], 1'b1, "unmasked again");
+    stop_traffic("mask in traffic");
+    apb_write(REG_THRESHOLD, 32'd2);
+  endtask
+
+  // the request of the core for the line whose grant the model has not seen yet
+  function automatic int open_txn(int core, bit [39:0] addr);
+    foreach (model.outstanding[txn])
+      if (model.outstanding[txn].core == 4'(core) && model.outstanding[txn].addr[39:4] == addr[39:4]) return txn;
+    return -1;
+  endfunction
+
+  // A held grant keeps the code of its UPD cycle, where it was counted, whatever mask reaches the
+  // core before the holder answers, while a read that meets the pending line is retried and
+  // decided again with the new mask. Banks take turns to set and to clear the readers' bits.
+  task automatic held_grant_across_mask_write();
+    bit [31:0] count;
+    bit error;
+    apb_write(REG_THRESHOLD, 32'd1);
+    predicted_lines('h64, 'h640);
+    for (int bank = 0; bank < num_banks; bank++) begin
+      int holder;
+      int reader;
+      int second_reader;
+      int txn;
+      int waited;
+      longint retries;
+      bit predicted;
+      bit [31:0] masked;
+      string where;
+      holder = (2 * bank + 2) % NUM_CORES;
+      reader = (2 * bank + 5) % NUM_CORES;
+      second_reader = (2 * bank + 7) % NUM_CORES;
+      predicted = bank % 2 == 0;
+      masked = 32'hffff & ~((32'h1 << reader) | (32'h1 << second_reader));
+      where = $sformatf("held grant across a mask write, bank %0d", bank);
+      apb_write(REG_MIG_MASK, predicted ? 32'hffff : masked);
+      apb_read(REG_CNT_MIGRATORY, count, error);
+      if (error) bench_fail($sformatf("%s: CNT_MIGRATORY read failed", where));
+
+      // the holder keeps its answer back, so the grant stays held
+      cores.set_muted(holder, 1'b1);
+      cores.add_intent(reader, WANT_READ, mask_lines[bank]);
+      waited = 0;
+      do begin
+        wait_cycles(1);
+        txn = open_txn(reader, mask_lines[bank]);
+        waited++;
+        if (waited > 400) bench_fail($sformatf("%s: the grant was not held", where));
+      end while (txn < 0 || !model.held_grants.exists(txn));
+      apb_expect(REG_CNT_MIGRATORY, count + predicted);
+      retries = retry_count;
+      cores.add_intent(second_reader, WANT_READ, mask_lines[bank]);
+      waited = 0;
+      while (retry_count == retries) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 400) bench_fail($sformatf("%s: a read of the pending line was not retried", where));
+      end
+
+      apb_write(REG_MIG_MASK, predicted ? masked : 32'hffff);
+      if (open_txn(reader, mask_lines[bank]) != txn)
+        bench_fail($sformatf("%s: the grant left before the holder answered", where));
+      apb_expect(REG_CNT_MIGRATORY, count + predicted);
+      cores.set_muted(holder, 1'b0);
+      wait_line(reader, mask_lines[bank], where);
+      wait_line(second_reader, mask_lines[bank], where);
+      if (cores.last_code[reader] != (predicted ? GNT_MIGRATORY : GNT_SHARED))
+        bench_fail($sformatf("%s: the held grant left as %s", where, code_name(cores.last_code[reader])));
+      if (cores.last_code[second_reader] != GNT_SHARED)
+        bench_fail($sformatf("%s: the retried read was granted %s", where, code_name(cores.last_code[second_reader])));
+      apb_expect(REG_CNT_MIGRATORY, count + predicted);
+    end
+    apb_write(REG_MIG_MASK, 32'h0000ffff);
+    apb_write(REG_THRESHOLD, 32'd2);
+  endtask
+
+  // The two ops of a same-set pair may take different bundles, but a bank changes over once, in
+  // the order of its ops. Each try offers the pair one cycle later after the write's setup phase,
+  // so that some try meets the change-over between the two UPD cycles.
+  task automatic mask_change_within_pair();
+    bit [31:0] masked;
+    int splits;
+    masked = 32'hffff & ~((32'h1 << 3) | (32'h1 << 6));
+    splits = 0;
+    apb_write(REG_THRESHOLD, 32'd1);
+    apb_write(REG_MIG_MASK, masked);
+    for (int offset = 0; offset < 40; offset++) begin
+      for (int clearing = 0; clearing < 2; clearing++) begin
+        int bank;
+        bit [39:0] first_line;
+        bit [39:0] second_line;
+        bit [1:0] new_state;
+        bit first_new;
+        bit second_new;
+        string where;
+        bank = (2 * offset + clearing) % num_banks;
+        first_line = line_in_bank(bank, 'h80 + offset, 'h800);
+        second_line = line_in_bank(bank, 'h80 + offset, 'h840);
+        where = $sformatf("mask change within a pair, offset %0d, bank %0d", offset, bank);
+        predicted_line(first_line, 1, 2);
+        predicted_line(second_line, 4, 5);
+        fork
+          apb_write(REG_MIG_MASK, clearing ? masked : 32'hffff);
+          begin
+            wait (apb_psel === 1'b1);
+            wait_cycles(offset);
+            cores.add_intent(3, WANT_READ, first_line);
+            cores.add_intent(6, WANT_READ, second_line);
+          end
+        join
+        wait_line(3, first_line, where);
+        wait_line(6, second_line, where);
+        new_state = clearing ? LINE_S : LINE_E;
+        first_new = cores.state_of(3, first_line) == new_state;
+        second_new = cores.state_of(6, second_line) == new_state;
+        if (first_new && !second_new)
+          bench_fail($sformatf("%s: the second op of the pair used the mask from before the first op's", where));
+        if (first_new != second_new) splits++;
+      end
+    end
+    $display("mask change within a pair: %0d of 80 pairs split", splits);
+    if (splits == 0) bench_fail("no same-set pair met the mask change between its two ops");
+    apb_write(REG_MIG_MASK, 32'h0000ffff);
+    apb_write(REG_THRESHOLD, 32'd2);
+  endtask
+
+  // The APB reset falls after the slave has taken a MIG_MASK write and before the core can
+  // answer it. An APB read and a core request follow in the first cycle after the release.
+  // THRESHOLD is kept at its reset value, because the bench cannot tell in which cycle the
+  // reset's bundle brings a change of it.
+  task automatic apb_reset_in_mask_write();
+    predicted_lines('h61, 'h610);
+    apb_write(REG_MIG_MASK, 32'h0000feff);
+    traffic_set_base = 176;
+    traffic_scramble = 1'b1;
+    traffic(1, 8, 48, 60, 4, 2);
+    wait_cycles(200);
+
+    @(negedge pclk);
+    shadow_mig_mask = 16'h0000;
+    model.bundle_sent(shadow_mig_en, shadow_mig_mask, cycle - 2);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = REG_MIG_MASK;
+    apb_pwdata = 32'h0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    if (apb_pready === 1'b1) bench_fail("a MIG_MASK write completed in its first access cycle");
+    apb_reset(4);
+    fork
+      apb_expect(REG_MIG_MASK, 32'h0000ffff);
+      begin
+        wait_cycles(1);
+        cores.add_intent(8, WANT_READ, mask_lines[0]);
+      end
+    join
+    wait_line(8, mask_lines[0], "first request after the APB reset");
+
+    // the next write completes only after the reset's bundle has arrived
+    apb_write(REG_THRESHOLD, 32'd2);
+    expect_read(8, mask_lines[1], 1'b1, "default mask after the APB reset");
+    expect_read(7, mask_lines[2], 1'b1, "default mask after the APB reset");
+    stop_traffic("mask write cut by the APB reset");
+    check_registers("after the APB reset", 1'b1);
+  endtask
+
+  // The core reset falls while a MIG_MASK write waits for the core. The register keeps the
+  // value, and the whole configuration sent after the reset carries it.
+  task automatic core_reset_in_mask_write();
+    bit error;
+    realtime released;
+    bit [39:0] line;
+    apb_write(REG_THRESHOLD, 32'd1);
+    fork
+      apb_write_either(REG_MIG_MASK, 32'h0000fbff, error);
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+        @(posedge pclk);
+        wait_cycles(2);
+        core_reset(96);
+        released = $realtime;
+      end
+    join
+    $display("MIG_MASK write cut by a core reset: pslverr %0d", error);
+
+    // first cycle after the reset, on both ports
+    line = {28'h0071, 8'h70, 4'h3};
+    fork
+      begin
+        if ($realtime - released > 10.0) bench_fail("the MIG_MASK write was still waiting when rst_n rose");
+        apb_expect(REG_MIG_MASK, 32'h0000fbff);
+      end
+      begin
+        cores.add_intent(12, WANT_READ, line);
+        while (req_ready !== 1'b1) @(posedge clk);
+        if (req_valid !== 1'b1) bench_fail("no request waiting when req_ready rose after the core reset");
+      end
+    join
+    wait_configured("mask write cut by a core reset");
+    wait_line(12, line, "first request after the core reset");
+
+    predicted_lines('h62, 'h620);
+    expect_read(10, mask_lines[0], 1'b0, "mask after the core reset");
+    expect_read(9, mask_lines[1], 1'b1, "mask after the core reset");
+
+    // a write in the first cycle after a core reset may fail, and reaches the core with the next bundle
+    core_reset(8);
+    apb_write_either(REG_MIG_MASK, 32'h0000f7ff, error);
+    $display("MIG_MASK write after a core reset: pslverr %0d", error);
+    wait_configured("mask write after a core reset");
+    apb_expect(REG_MIG_MASK, 32'h0000f7ff);
+    apb_write(REG_THRESHOLD, 32'd1);
+    predicted_lines('h63, 'h630);
+    expect_read(11, mask_lines[0], 1'b0, "mask written after the core reset");
+    expect_read(10, mask_lines[1], 1'b1, "mask written after the core reset");
+    drain("mask write cut by a core reset");
+    apb_write(REG_MIG_MASK, 32'h0000ffff);
+    apb_write(REG_THRESHOLD, 32'd2);
+  endtask
+
+  // few lines at threshold 1, so that predictions are common, with MIG_MASK rewritten under
+  // random delays and snoop backpressure
+  task automatic mask_random_traffic();
+    cores.grant_delay_max = 30;
+    cores.snoop_delay_max = 30;
+    snoop_mode = 1;
+    snoop_ready_percent = 60;
+    response_gap_percent = 30;
+    request_spacing = 1;
+    apb_write(REG_THRESHOLD, 32'd1);
+    traffic_set_base = 192;
+    traffic_scramble = 1'b1;
+    traffic(1, 4, 6, 55, 3, 3);
+    for (int i = 0; i < 12; i++) begin
+      bit [31:0] value;
+      wait_cycles(40 + cores.random(400));
+      value = {16'(cores.random(65536)), 16'(cores.random(65536))};
+      if (i % 4 == 1) value[15:0] = 16'hffff;
+      apb_write(REG_MIG_MASK, value);
+    end
+    wait_cycles(200);
+    stop_traffic("MIG_MASK under random traffic");
+    snoop_mode = 0;
+    snoop_ready_percent = 100;
+    response_gap_percent = 0;
+    request_spacing = 0;
+    cores.grant_delay_max = 6;
+    cores.snoop_delay_max = 6;
+    apb_write(REG_MIG_MASK, 32'h0000ffff);
+    apb_write(REG_THRESHOLD, 32'd2);
   endtask
 
   task automatic run_same_set();
@@ -943,7 +1409,7 @@ module sf_slice_tb;
     int number;
     int requests;
     case_lines.delete();
-    handle = $fopen(file, "r");
+    handle = $fopen(source_path(file), "r");
     if (handle == 0) bench_fail($sformatf("case %s missing", file));
     number = 0;
     requests = 0;
@@ -1046,6 +1512,7 @@ module sf_slice_tb;
       case (case_lines[i].name)
         "CTRL": apb_write(REG_CTRL, case_lines[i].value);
         "THRESHOLD": apb_write(REG_THRESHOLD, case_lines[i].value);
+        "MIG_MASK": apb_write(REG_MIG_MASK, case_lines[i].value);
         default: bench_fail($sformatf("%s: register %s", file, case_lines[i].name));
       endcase
       restore = 1'b1;
@@ -1140,6 +1607,7 @@ module sf_slice_tb;
     if (restore) begin
       apb_write(REG_CTRL, 32'h1);
       apb_write(REG_THRESHOLD, 32'h2);
+      apb_write(REG_MIG_MASK, 32'hffff);
     end
   endtask
 
@@ -1152,7 +1620,7 @@ module sf_slice_tb;
       else run_sequence(name, 1);
       return;
     end
-    file = $fopen("tests/cases/replay.lst", "r");
+    file = $fopen(source_path("tests/cases/replay.lst"), "r");
     if (file == 0) bench_fail("tests/cases/replay.lst missing");
     count = 0;
     while ($fscanf(file, "%s", name) == 1) begin
