@@ -12,21 +12,18 @@ include tools/released_equiv.mk
 include tools/sim.mk
 include tb/proof/proof.mk
 include models/model.mk
-include eco/patch.mk
-include eco/eco.mk
-include tools/eco_equiv.mk
 
-SIGNOFF_CONFIG = signoff/sf_slice.toml
-ECO_SIGNOFF_CONFIG = signoff/sf_slice_eco1.toml
+SIGNOFF_CONFIG = signoff/sf_slice_1p4g.toml
+SLOW_GRADE_CONFIG = signoff/sf_slice.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci ci-steps signoff-function eco-function route-gate signoff-early signoff clean
+.PHONY: all ci ci-steps signoff-function route-gate signoff-early signoff clean
 
 all: place picture
 
 # checks run at every landing
 CI_STEPS = signoff-function route-gate equiv-synth equiv-5_route released-equiv check-floorplan macro-straps signoff-early reset-x scan-shift sram-enables \
-	quarter-refusal eco-function eco-equiv-synth
+	quarter-refusal
 
 ci: $(CI_STEPS)
 
@@ -35,10 +32,6 @@ ci-steps:
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
-
-# the function checks of the ECO on the patched copy
-eco-function: $(ECO_DESIGN)
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/eco_function
 
 # router violations and negative slack of the routed stage, unless tb/pending lists them
 route-gate: $(FLOW_DIR)/5_route.odb
@@ -68,23 +61,18 @@ final-clock: $(FLOW_DIR)/6_final_clock.rpt
 .PHONY: final-checks
 final-checks: $(FINAL_CHECKS)
 
-# the whole sign-off of route-6 and of the ECO layout, each after the project's own scripts on
-# the same layout; SIGNOFF_FLAGS takes --record or --release
-# The ECO is judged even when route-6 fails, and make fails if either does.
+# the whole sign-off, after the project's own scripts on the same layout; SIGNOFF_FLAGS takes
+# --record or --release
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-base signoff-eco
-signoff-base: final
+signoff: final
 	$(MAKE) $(FINAL_LAYOUT) final-checks
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS)
 
-signoff-eco: eco-layout
-	$(MAKE) eco-final-checks
-	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(ECO_FLOW_DIR) -D start=$(FLOW_DIR) --out $(SIGNOFF_OUT)/eco1 $(SIGNOFF_FLAGS)
-
-signoff:
-	$(MAKE) signoff-base; base=$$?; $(MAKE) signoff-eco; eco=$$?; \
-		echo "route-6 sign-off exit $$base, ECO sign-off exit $$eco"; test $$base -eq 0 -a $$eco -eq 0
+# the same layout against the 1.2 GHz grade's constraints and budgets, timing checks only
+.PHONY: slow-grade-timing
+slow-grade-timing: final
+	signoff run $(SLOW_GRADE_CONFIG) -D flow=$(FLOW_DIR) --only timing --out $(SIGNOFF_OUT)/slow_grade
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/eco
+	rm -rf build/synth build/flow build/signoff

@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.8333,
-      "target_ns": 0.8333
+      "period_ns": 0.7142,
+      "target_ns": 0.7142
     },
     {
       "port": "pclk",
@@ -84,7 +84,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/sf_slice_func.sdc"
+      "constraints/sf_slice_1p4g_func.sdc"
     ]
   },
   "goal": {

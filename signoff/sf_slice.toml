@@ -1,5 +1,5 @@
 include = ["signoff/sf_slice.limits.toml", "signoff/sf_slice.power.toml"]
-design = "design.json"
+design = "design_1p2g.json"
 
 # in shift mode both clocks come from the tester at 10 ns in one phase; the func constraints never
 # time them together, so there they stay unrelated
