@@ -32,8 +32,6 @@ define sim_run
 endef
 
 # four-state reset check
-# The RTL, the synthesized netlist and the scan netlist are the base layout's unless a second
-# make names those of the ECO.
 SIM_RTL_FILES ?= $(RTL_FILES)
 RESET_X_NETLIST ?= $(SYNTH_DIR)/sf_slice.synth.v
 SCAN_NETLIST ?= $(EQUIV_DIR)/netlists/3_scan.v

@@ -33,7 +33,7 @@ endef
 
 # synthesis
 SYNTH_DIR = build/synth
-SYNTH_SDC = constraints/sf_slice_func.sdc
+SYNTH_SDC = constraints/sf_slice_1p4g_func.sdc
 SYNTH_SETTINGS = $(NUM_BANKS) $(THREADS) $(SLOW_LIBS) $(RTL_FILES) $(shell gatesyn --version)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
