@@ -5,7 +5,7 @@ export FLOW_SCRIPTS := flow
 
 # inputs
 export FLOW_NETLIST ?= build/synth/sf_slice.synth.v
-export FLOW_SDC ?= constraints/sf_slice_func.sdc
+export FLOW_SDC ?= constraints/sf_slice_1p4g_func.sdc
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEF := $(foreach ram,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(ram).lef)
