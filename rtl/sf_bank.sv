@@ -126,6 +126,10 @@ module sf_bank #(
   logic         upd_evict;
   logic [3:0]   upd_core;
   logic [15:0]  upd_core_bit;
+  logic         upd_mig_allowed;
+  logic [1:0]   upd_threshold;
+  logic         upd_par_inject;
+  logic         upd_pat_inject;
   logic [11:0]  upd_txn;
   logic [39:0]  upd_line;
   logic         upd_reserved;
@@ -384,7 +388,7 @@ module sf_bank #(
 
   // Injected pattern parity is flipped at the macro only. The forwarded word keeps its true
   // parity, because the next op's incremental parity would otherwise cancel the flip.
-  assign pattern_wdata = {new_pattern_word[63] ^ cfg_pat_inject, new_pattern_word[62:0]};
+  assign pattern_wdata = {new_pattern_word[63] ^ upd_pat_inject, new_pattern_word[62:0]};
 
   sf_sram_pattern u_sram_pattern (
     .clk   (bank_clk),
@@ -490,6 +494,10 @@ module sf_bank #(
       upd_evict <= cmp_opcode == 8'h04 || cmp_opcode == 8'h05;
       upd_core <= cmp_core;
       upd_core_bit <= 16'b1 << cmp_core;
+      upd_mig_allowed <= cfg_mig_en & cfg_mig_mask[cmp_core];
+      upd_threshold <= cfg_threshold;
+      upd_par_inject <= cfg_par_inject;
+      upd_pat_inject <= cfg_pat_inject;
       upd_txn <= cmp_txn;
       upd_line <= cmp_line;
       upd_reserved <= cmp_reserved;
@@ -543,11 +551,6 @@ module sf_bank #(
     .sharer_any        (sharer_any)
   );
 
-  // migratory grant allowed for the requester
-  // The net is kept, so that the layout's patch can hang the bank's decision on it.
-  (* keep *) logic mig_allowed;
-  assign mig_allowed = cfg_mig_en & cfg_mig_mask[upd_core];
-
   sf_bank_update u_update (
     .is_pattern        (upd_pattern),
     .promote           (upd_promote),
@@ -562,8 +565,8 @@ module sf_bank #(
     .tag_parity        (upd_tag_parity),
     .reserved          (upd_reserved),
     .set_valid         (upd_set_valid || pair_wrote),
-    .cfg_mig_en        (mig_allowed),
-    .cfg_par_inject    (cfg_par_inject),
+    .cfg_mig_en        (upd_mig_allowed),
+    .cfg_par_inject    (upd_par_inject),
     .tag_word          (tag_word),
     .sharer_word       (sharer_word),
     .victim            (victim),
@@ -618,7 +621,7 @@ module sf_bank #(
     .way_select        (way_select),
     .way               (way),
     .core              (upd_core),
-    .threshold         (cfg_threshold),
+    .threshold         (upd_threshold),
     .touch             (touch),
     .allocate          (allocate),
     .raise             (raise),
