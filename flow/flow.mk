@@ -101,10 +101,20 @@ doc/sf_slice_layout.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 
 readme-picture: doc/sf_slice_layout.png
 
+# pins of the release
+# The committed table is rebuilt only on request, from the released final DEF named by PIN_TABLE_DEF.
+PIN_TABLE := flow/pins_release_1p2.csv
+PIN_TABLE_ORIGIN ?= release 1.2's final layout (route-6, commit 983e014)
+
+.PHONY: pin-table
+pin-table:
+	$(if $(PIN_TABLE_DEF),,$(error PIN_TABLE_DEF must name the final DEF of the release))
+	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --origin "$(PIN_TABLE_ORIGIN)" --output $(PIN_TABLE)
+
 # The fault cases run after the check, so that a check which can no longer fail is noticed.
 check-floorplan: $(FLOW_DIR)/2_place.odb
 	python3 scripts/check_floorplan.py --settings flow/flow.mk --floorplan-def $(FLOW_DIR)/1_scan.def \
-		--def $(FLOW_DIR)/2_place.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
+		--def $(FLOW_DIR)/2_place.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --pin-table $(PIN_TABLE)
 	python3 scripts/test_check_floorplan.py --cases tests/cases/floorplan_faults.txt --settings flow/flow.mk \
 		--floorplan-def $(FLOW_DIR)/1_scan.def --def $(FLOW_DIR)/2_place.def \
-		--lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --work $(FLOW_DIR)/faults
+		--lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --pin-table $(PIN_TABLE) --work $(FLOW_DIR)/faults

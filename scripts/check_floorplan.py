@@ -4,6 +4,8 @@ import re
 import sys
 import tomllib
 
+import pin_table
+
 # the specification's floorplan
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
@@ -125,6 +127,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--def", dest="placed_def", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pin-table", required=True)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -265,6 +268,17 @@ def main():
     high_pins = [pin["name"] for pin in placed["pins"]
                  if not pin["supply"] and pin["layer"] not in LAYERS[:top + 1]]
     check("pin layers", not high_pins, f"{len(high_pins)} signal pins above {top_layer} {high_pins[:3]}")
+
+    # outline and pins of the release
+    # The block must drop into the chip floorplan unchanged, so these match the release to 1 nm.
+    differences = pin_table.compare(pin_table.read_table(args.pin_table), pin_table.read_pins(args.placed_def))
+    labels = {"outline": "release outline", "ports": "release ports",
+              "positions": "release pin positions", "order": "release pin order"}
+    for key, label in labels.items():
+        found = differences[key]
+        check(label, not found, f"{len(found)} differences from {args.pin_table}")
+        for line in found:
+            print(f"    {line}")
 
     # taps
     taps = [c for c in placed["components"] if macros[c["master"]]["class"] == "CORE WELLTAP"]
