@@ -10,8 +10,8 @@ module sf_victim_buffer (
   input  logic [35:0] check_line,
   output logic        check_hit,
 
+  input  logic        settle,
   input  logic        fill,
-  input  logic        unreserve,
   input  logic [2:0]  fill_entry,
   input  logic [35:0] fill_line,
   input  logic        fill_held,
@@ -66,8 +66,9 @@ module sf_victim_buffer (
 
   // entry state clock
   // An entry changes only on one of these events, a freed entry in the same cycle as the event
-  // that answered, released or issued it.
-  assign state_enable = fill || unreserve || count_valid || reserve || rsp_valid || release_take || op_take
+  // that answered, released or issued it. A fill always settles a reservation, so the gate opens
+  // on the reservation alone and not on the late fill decision.
+  assign state_enable = settle || count_valid || reserve || rsp_valid || release_take || op_take
                       || !rst_n;
 
   sf_clock_gate u_state_gate (
@@ -81,7 +82,6 @@ module sf_victim_buffer (
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
     logic filled;
     logic counted;
-    logic returned;
     logic claimed;
     logic answer;
     logic last_answer;
@@ -89,13 +89,15 @@ module sf_victim_buffer (
     logic issued;
     logic held_next;
     logic tracked_next;
+    logic settled;
+    logic freed;
 
     assign filled = fill && fill_entry == 3'(entry);
+    assign settled = settle && fill_entry == 3'(entry);
 
     // the responses due are counted from the bank's snoop register one cycle after the fill.
     // no response can come back that soon, so the entry goes live only once its count is loaded.
     assign counted = count_valid && count_entry == 3'(entry);
-    assign returned = unreserve && fill_entry == 3'(entry);
     assign claimed = reserve && free_entry == 3'(entry);
 
     // the tracker checks liveness a cycle earlier, so a surplus response right behind the
@@ -106,6 +108,7 @@ module sf_victim_buffer (
     assign issued = op_take && op_entry == 3'(entry);
     assign held_next = held[entry] && !released;
     assign tracked_next = tracked[entry] && !issued;
+    assign freed = (answered[entry] || last_answer) && !held_next && !tracked_next;
 
     assign answered[entry] = valid[entry] && done[entry];
     assign free[entry] = !valid[entry] && !reserved[entry];
@@ -114,49 +117,65 @@ module sf_victim_buffer (
     assign entry_live[entry] = valid[entry] && !done[entry] && !counted;
     assign line_match[entry] = valid[entry] && line[entry] == check_line;
 
+    // A fill takes a reserved entry, which is neither valid nor counted, so no other event of
+    // the entry can meet it. Only valid, held and tracked wait for the fill decision. done and
+    // dirty are cleared when the entry is freed instead, so a free entry holds them at 0.
+    always_ff @(posedge state_clk) begin
+      if (!rst_n) begin
+        reserved[entry] <= 1'b0;
+      end else if (settled) begin
+        reserved[entry] <= 1'b0;
+      end else if (claimed) begin
+        reserved[entry] <= 1'b1;
+      end
+    end
+
     always_ff @(posedge state_clk) begin
       if (!rst_n) begin
         valid[entry] <= 1'b0;
-        reserved[entry] <= 1'b0;
         held[entry] <= 1'b0;
         tracked[entry] <= 1'b0;
-        dirty[entry] <= 1'b0;
-        done[entry] <= 1'b0;
-        due[entry] <= 5'd0;
       end else if (filled) begin
         valid[entry] <= 1'b1;
-        reserved[entry] <= 1'b0;
         held[entry] <= fill_held;
         tracked[entry] <= fill_tracked;
-        dirty[entry] <= 1'b0;
-        done[entry] <= 1'b0;
-      end else if (counted) begin
-        due[entry] <= count_due;
       end else begin
-        if (claimed) begin
-          reserved[entry] <= 1'b1;
-        end
-        if (returned) begin
-          reserved[entry] <= 1'b0;
-        end
-        if (answer) begin
-          due[entry] <= due[entry] - 5'd1;
-        end
-        if (last_answer) begin
-          done[entry] <= 1'b1;
-        end
-        if (answer && rsp_code == RSP_DIRTY) begin
-          dirty[entry] <= 1'b1;
-        end
         if (released) begin
           held[entry] <= 1'b0;
         end
         if (issued) begin
           tracked[entry] <= 1'b0;
         end
-        if ((answered[entry] || last_answer) && !held_next && !tracked_next) begin
+        if (freed) begin
           valid[entry] <= 1'b0;
         end
+      end
+    end
+
+    always_ff @(posedge state_clk) begin
+      if (!rst_n) begin
+        done[entry] <= 1'b0;
+        dirty[entry] <= 1'b0;
+      end else if (freed) begin
+        done[entry] <= 1'b0;
+        dirty[entry] <= 1'b0;
+      end else begin
+        if (last_answer) begin
+          done[entry] <= 1'b1;
+        end
+        if (answer && rsp_code == RSP_DIRTY) begin
+          dirty[entry] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge state_clk) begin
+      if (!rst_n) begin
+        due[entry] <= 5'd0;
+      end else if (counted) begin
+        due[entry] <= count_due;
+      end else if (answer) begin
+        due[entry] <= due[entry] - 5'd1;
       end
     end
 
