@@ -7,11 +7,13 @@ operation (OP), limits and mode changes (LIM) and budgets (BUD). The second revi
 plan after those fixes. After the RTL freeze, the change of the clock-gating structure for
 quarter-load power was reviewed twice in the same way (R3 on its first version, R4 on the version
 that was built), and the gates added for release 1.1 once more (R5), before they were integrated.
-Release 1.2's change plan, with a provisional RTL patch, was reviewed once (R6) before the patch
-was made final. The fixes are part of the specification and the interface. Runs are those of the
-testbench top ``sf_slice_tb`` (``+test=NAME``) or are recorded in ``runs/``. Release 1.2's tests,
-named ``test patch: NAME`` below, are parts of the patched bench's ``migratory`` run, which the
-sign-off command runs, and each can also be started alone as ``+test=NAME``. Model runs are
+Release 1.2's change plan, with a provisional RTL patch, was reviewed once (R6) before the patch was
+made final. The two timing changes of the 1.4 GHz grade, which take the configuration bundle into an
+op at CMP and the victim buffer's entry state off the fill decision, were reviewed once (R7) after
+they were committed. The fixes are part of the specification and the interface. Runs are those of
+the testbench top ``sf_slice_tb`` (``+test=NAME``) or are recorded in ``runs/``. Release 1.2's
+tests, named ``test patch: NAME`` below, are parts of the patched bench's ``migratory`` run, which
+the sign-off command runs, and each can also be started alone as ``+test=NAME``. Model runs are
 ``make model`` and ``make model-faults``.
 
 ====== ======== ============================================== ============================================== =============================================
@@ -187,6 +189,134 @@ R6-25  minor    The plan's verification left out the project's make signoff runs
                 own scripts on the ECO layout.
 R6-28  minor    The working tree renamed the base flow's eco   Undone. The ECO's targets are ``eco-*``, and   the README
                 target, which the README names.                ``make eco`` adds the ECO to that target.
+R7-1   none     Worked through and right: a bundle that        None needed.                                   ``migratory`` (``mask_in_traffic``); reading
+                arrives at the edge between an op's CMP and                                                   for THRESHOLD, PAR_INJECT and PAT_INJECT,
+                UPD cycles. At that edge the op takes MIG_EN                                                  which the testbench changes only without
+                and MIG_MASK[core] as one bit, together with                                                  traffic
+                THRESHOLD, PAR_INJECT and PAT_INJECT, so it
+                decides, sets tag parity and updates its
+                pattern fields with the old bundle. The bank's
+                next op uses the new one. A pattern op takes
+                THRESHOLD in the same way.
+R7-2   none     Worked through and right: the two ops of a     None needed.                                   ``migratory`` (``mask_change_within_pair``,
+                same-set pair on either side of a bundle. The                                                 which fails if no pair is split);
+                first can use the old bundle and the second                                                   ``same_set``
+                the new one, never the reverse, because a
+                bank's CMP cycles follow its issue order. The
+                second op takes the first op's words from the
+                hazard buffer as the first op's bundle made
+                them, with the tag parity that PAR_INJECT
+                flipped and the pattern word's true parity.
+R7-3   none     Worked through and right: a held grant and a   None needed.                                   ``migratory``
+                Retry sent again. The code and the                                                            (``held_grant_across_mask_write``)
+                CNT_MIGRATORY event are made in UPD from the
+                bundle of the CMP cycle, and the code is
+                stored in the victim-buffer entry, so no later
+                bundle changes either. A request answered with
+                Retry is decided again in its new CMP cycle.
+R7-4   none     Worked through and right: release 1.2's bounds None needed.                                   ``migratory`` (``mask_in_traffic``, with clk
+                at the ports. The core takes a bundle at least                                                stopped during a write)
+                one pclk cycle (10 ns) before the write's
+                apb_pready rises, and a request reaches CMP no
+                earlier than the second cycle after its
+                acceptance, so a request accepted after
+                apb_pready uses the new bundle. One granted
+                before the write's setup phase was decided
+                before the bundle was sent.
+R7-5   none     Worked through and right: the locked reference None needed. The testbench is unchanged.       the testbench's twelve runs at 714.2 ps
+                model still speaks of the UPD cycle, and its                                                  (``signoff run --only bench``), all passing
+                window for a request's bundle opens at
+                acceptance + 3, one cycle after an uncontended
+                request's CMP cycle. It counts a bundle as
+                surely taken only two cycles after the write
+                completes, at least 14 clk cycles after the
+                core took it, so it still admits the old
+                bundle wherever the RTL can use it.
+R7-6   none     Worked through and right: a core reset in      None needed.                                   ``core_reset``; ``migratory``
+                mid-flight. upd_valid clears at the first edge                                                (``core_reset_in_mask_write``,
+                of reset, so a bundle already taken into UPD                                                  ``apb_reset_in_mask_write``)
+                is never used. After the release no op issues
+                before the resent bundle has arrived, because
+                req_ready is low and the victim buffers are
+                empty. An APB reset sends its defaults as an
+                ordinary bundle.
+R7-7   none     Worked through and right: the 40 new flops     None needed.                                   ``idle``; ``make scan-shift``, ``make
+                (five a bank) load only with an op in CMP,                                                    reset-x`` and the gated-flop count on the
+                below the bank pipeline gate like the other                                                   next layout, not run in this review
+                UPD registers, and synthesis puts them behind
+                an inferred gate. They are clocked only per op
+                and their inputs are static, so idle power is
+                unchanged. scan_en forces their gates on in
+                shift, where they join the chains like any
+                flop. They have no reset and reach no control
+                output while upd_valid is low.
+R7-8   minor    The interface said that a request uses the     The interface's two rows on bundles and its    the interface; ``migratory``
+                bundle of its UPD cycle. Since the change, a   MIG_MASK sentence give the CMP cycle. The
+                bundle that arrives at an op's UPD edge is     bounds at the ports are release 1.2's. R6-2
+                first used by the bank's next op, and a Retry  and R6-4 describe release 1.2, which read the
+                sent again is decided with the bundle of its   bundle in UPD.
+                new CMP cycle.
+R7-9   minor    The specification still says, in its clocks    Open. Both sentences are to give the CMP       reading
+                section and among the points that the message  cycle. The message model itself needs no
+                model settled, that a request uses the bundle  change (R7-10).
+                of its UPD cycle.
+R7-10  none     Worked through and right: the protocol models. None needed. Both models were run again        ``make model`` (message 3,953,037 states,
+                The message model draws the prediction afresh  unchanged.                                     pipeline 131,588, no error); ``make
+                at each ReadShared's atomic directory step,                                                   model-faults`` (six counterexamples)
+                which stands for a bundle read in any cycle.
+                The pipeline model has no bundle, and its
+                entry goes from free to reserved at issue, to
+                live or free in UPD, and to free after its
+                last response and release, as the RTL's entry
+                still does. No stall or bypass changed.
+R7-11  none     Worked through and right: a fill takes only a  None needed.                                   ``backpressure``, ``random``, ``quarter``,
+                reserved entry, because a request that needs                                                  ``idle``; pipeline model
+                an entry and holds none gets Retry. An op with                                                (``RESERVE_AT_ISSUE``)
+                a reservation in UPD therefore opens the
+                entry-state gate in exactly the cycles in
+                which a fill or a return did. The gate's
+                activity is unchanged, and the specification's
+                gate table still names its cycles.
+R7-12  none     Worked through and right: a fill in the same   None needed.                                   ``backpressure``, ``random``; ``migratory``
+                cycle as a response, a count, a release or a                                                  (``tracked_entries.hex``)
+                pattern op. A release and a pattern op issue
+                only with no op in UPD, so neither meets a
+                fill or a return. A response, or the count of
+                the previous op's snoop, meets a fill only on
+                another entry, because the filled entry is
+                reserved and so neither valid nor counted.
+R7-13  none     Worked through and right: an entry freed and   None needed.                                   ``backpressure`` (eight entries filled and
+                claimed again back to back. Freeing clears                                                    reused), ``random``; no equivalence proof
+                valid, done and dirty at one edge, and done                                                   against release 1.2's victim buffer
+                and dirty are set only while the entry is
+                valid, so a free entry holds them at 0 from
+                reset on. The entry can be claimed in the next
+                cycle and filled two cycles later, and its old
+                count is never read, because the entry goes
+                live only once its new count has loaded.
+                op_promote now reads 0 for a freed entry, but
+                only a pattern op uses it, and that op issues
+                from a ready entry.
+R7-14  none     Worked through and right: a surplus response   None needed.                                   reading. ``backpressure`` and ``core_reset``
+                right behind the last one due. It passes the                                                  send responses to idle and dead IDs, but no
+                tracker's check a cycle earlier and reaches                                                   case sends one right behind the last response
+                the entry when done is 1 (grant held or op                                                    due.
+                tracked) or valid is 0 (entry freed), so it is
+                ignored either way. A freed entry is not live
+                again for four cycles.
+R7-15  none     Worked through and right: a core reset in      None needed.                                   ``core_reset``; ``make reset-x`` and ``make
+                mid-flight and scan of the entry state. Each                                                  scan-shift`` on the next layout, not run in
+                of the four register groups of an entry takes                                                 this review
+                reset first, the gate's enable keeps reset,
+                and upd_valid clears at the same edge, so no
+                return follows the reset. The change adds and
+                removes no flop.
+R7-16  minor    The change takes the entry state off the fill, None in the RTL yet. If placed timing shows    timing sign-off at SS on the next layout;
+                but each entry's line, grant and way words (55 these enables late, the words can load         quarter-load power if the words move
+                flops) still load on it. Synthesis gives those whenever an op with a reservation is in UPD,
+                words an inferred gate whose enable is the     because nothing reads them while the entry is
+                entry's fill, so the late decision still       not valid. That clocks 55 flops on every
+                reaches eight gate enables a bank.             returned reservation.
 ====== ======== ============================================== ============================================== =============================================
 
 The directed cases named in the last column are in ``tests/cases``, in the format that

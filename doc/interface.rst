@@ -242,10 +242,11 @@ A CleanUnique from a holder on a SharedAfterWrite line whose last_accessor is th
 confidence by one, saturating at 3. The migratory bit is then set when confidence is at least
 THRESHOLD and THRESHOLD is not 0. The request is then treated as a ReadUnique hit. A ReadShared
 from core c on a Modified or MigratoryExclusive line with the migratory bit set is granted
-ExclusiveMigratory while CTRL.MIG_EN is 1 and MIG_MASK[c] is 1, as in the table. Otherwise it
-takes the table's next row and is granted Shared. CNT_MIGRATORY counts the ExclusiveMigratory
-grants in the UPD cycle that decides them, so a held grant is counted before it leaves, and a
-ReadShared that MIG_EN or MIG_MASK turns to Shared is not counted.
+ExclusiveMigratory when CTRL.MIG_EN and MIG_MASK[c] are both 1 in the configuration bundle that
+the request uses, as in the table. Otherwise it takes the table's next row and is granted Shared.
+CNT_MIGRATORY counts the ExclusiveMigratory grants in the UPD cycle that decides them, so a held
+grant is counted before it leaves, and a ReadShared that MIG_EN or MIG_MASK turns to Shared is not
+counted.
 
 Release 1.2 adds MIG_MASK, so that software can turn prediction off for a core whose workload
 reads lines without writing them. Such a core gains nothing from an ExclusiveMigratory grant, and
@@ -429,9 +430,9 @@ Where requests meet
    * - An APB reset cuts a core-domain access.
      - The access is lost, the handshake recovers, and the defaults are sent as one bundle.
    * - A configuration bundle arrives with requests in flight.
-     - Each request uses the bundle that is current in its UPD cycle, so the two ops of a pair can use different bundles.
+     - Each op (a request or a pattern op) uses the bundle that is current in its CMP cycle, one cycle before its UPD cycle, so the two ops of a pair can use different bundles.
    * - A MIG_MASK or CTRL write meets a ReadShared of a migratory line (release 1.2).
-     - A held grant keeps the code decided in its UPD cycle, whatever bundle arrives before it leaves. A request answered with Retry and sent again is decided with the bundle of its new UPD cycle. At the ports, a request accepted after the write's ``apb_pready`` uses the new value, and one granted before the write's setup phase used the old one. A request in between can use either, and each bank changes over once, in the order of its ops.
+     - A held grant keeps the code decided in its UPD cycle from the bundle of its CMP cycle, whatever bundle arrives after that. A request answered with Retry and sent again is decided with the bundle of its new CMP cycle. At the ports, a request accepted after the write's ``apb_pready`` uses the new value, and one granted before the write's setup phase used the old one. A request in between can use either, and each bank changes over once, in the order of its ops.
    * - An APB reset cuts a MIG_MASK, CTRL or THRESHOLD write whose bundle has been sent.
      - The core can take the written value and use it until the bundle of defaults arrives a few ``pclk`` cycles after ``presetn`` rises.
 
