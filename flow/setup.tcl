@@ -99,8 +99,77 @@ proc report_scenes {} {
 # repair may use them, because one gives the delay of several buffers in less area.
 proc repair_hold {} {
   unset_dont_use $::env(HOLD_CELLS)
+  repair_sram_hold $::env(HOLD_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   set_dont_use $::env(HOLD_CELLS)
+}
+
+# hold at SRAM inputs
+# The short path into an SRAM input is mostly an unchanged word through one gate of the write
+# select, and it ends on the same pin as the update's long path. Hold repair would put its delay
+# at that pin, on both paths. The delay cell goes instead before the first input pin of the short
+# path whose latest path leaves room for it, so that only the short path pays. Taken from the
+# start, one cell on a shared select serves every bit behind it.
+proc pin_setup_slack {pin} {
+  return [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
+}
+
+proc repair_sram_hold {margin} {
+  set block [ord::get_db_block]
+  set room $::env(SRAM_HOLD_SETUP_ROOM)
+  set inserted 0
+  set left 0
+
+  # a later pass adds to what one cell left short
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> inst_name]} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        lappend ends [list $pin [get_property $path slack] [get_property $path points]]
+      }
+    }
+    if {[llength $ends] == 0} {
+      break
+    }
+    set left 0
+    foreach end $ends {
+      lassign $end pin slack points
+      set need [expr {$margin - $slack}]
+      set cell [lindex $::env(SRAM_HOLD_STEPS) end]
+      foreach {limit name} $::env(SRAM_HOLD_STEPS) {
+        if {$need <= $limit} {
+          set cell $name
+          break
+        }
+      }
+      set target ""
+      foreach point [lrange $points 0 end-1] {
+        set candidate [get_property $point pin]
+        if {[get_property $candidate direction] ne "input" || ![string match */* [get_full_name $candidate]]} {
+          continue
+        }
+        if {[pin_setup_slack $candidate] >= $room} {
+          set target $candidate
+          break
+        }
+      }
+      if {$target eq ""} {
+        incr left
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins [get_full_name $target] \
+        -buffer_name sram_hold -net_name sram_hold
+      incr inserted
+    }
+    estimate_parasitics -placement
+  }
+  puts "sram hold: $inserted delay cells on short branches, $left SRAM inputs without room on their short path"
 }
 
 # endpoints that miss hold by more than the margin, by kind, in each scene
