@@ -9,7 +9,8 @@ hold each line of its share of the address space, grants every core request, sen
 back-invalidations, and learns migratory sharing, so that a read which will soon be followed by a
 write is granted exclusive at once. A cluster's filter is 16 address-interleaved slices, and the
 chip carries 64 slices. The slice is one level with its 24 SRAM macros placed flat, built in ASAP7
-for a 1.2 GHz core clock (833.3 ps) at SS, 0.63 V, 100 C.
+for a 1.4 GHz core clock (714.2 ps) at SS, 0.63 V, 100 C. The same layout also serves the chip's
+1.2 GHz grade (833.3 ps), whose constraints and budgets are release 1.2's.
 
 ``NUM_BANKS`` is the sizing parameter. Eight banks are planned and 4 to 8 are accepted. It is set to
 the value whose synthesized cell count lies nearest 80,000 cells, and trial synthesis gave 73,881
@@ -20,11 +21,14 @@ The ports, the request and grant formats, the directory rules and the registers 
 interface document, which is the reference for verification. This document gives the structure and
 the plan behind it.
 
-Release 1.1 is the layout of run route-6, and it stays as released. Release 1.2 adds a per-core
-mask of migratory prediction (MIG_MASK at 0x034) and a revision field in ID, and its layout is
-made from route-6's by an ECO. With MIG_MASK at its reset value, release 1.2 behaves at every port
-as release 1.1 does, except for the ID read and an access to 0x034, which release 1.1 answers as
-not mapped.
+Release 1.1 is the layout of run route-6. Release 1.2 adds a per-core mask of migratory prediction
+(MIG_MASK at 0x034) and a revision field in ID, and its layout was made from route-6's by an ECO.
+With MIG_MASK at its reset value, release 1.2 behaves at every port as release 1.1 does, except
+for the ID read and an access to 0x034, which release 1.1 answers as not mapped. Release 2.0 is a
+new implementation for the 1.4 GHz grade. It has release 1.2's function in the RTL, with the ID
+unchanged at 0x0000185F, two retimed paths (the migratory permission and the victim buffer's entry
+state, below), and spare cells for later metal-only changes. Its outline, ports, pin placement and
+pin order are release 1.2's, so the block drops into the chip's floorplan unchanged.
 
 Addresses and banks
 -------------------
@@ -143,7 +147,9 @@ response finds its entry directly. Requests for a pending line get Retry and nev
 which keeps a snoop response from ever being needed for a request to make progress.
 
 A request that may snoop or evict reserves a free entry at issue. UPD fills the entry or returns
-it, and a request that needs an entry but holds none gets Retry. When the last response arrives the
+it, and a request that needs an entry but holds none gets Retry. The reservation clears in UPD
+either way, and an entry's done and dirty flags clear when it is freed, so only its valid, held
+and tracked flags and its words wait for the fill decision at the end of UPD. When the last response arrives the
 held grant is released, the tracked pattern op issues, and the entry is freed once both are done.
 Eight entries a bank sustain the full rate while responses return within 64 cycles.
 
@@ -200,8 +206,11 @@ Clocks, resets and modes
 
 ``clk`` and ``pclk`` are asynchronous in functional mode. Configuration lives in the APB domain and
 reaches the core domain as one bundle over a four-phase request and acknowledge with held data.
-The bundle carries CTRL, THRESHOLD and, from release 1.2, MIG_MASK, and each request uses the
-bundle that is current in its UPD cycle. Counter and STATUS reads take a snapshot in the core
+The bundle carries CTRL, THRESHOLD and, from release 1.2, MIG_MASK, and each op uses the bundle
+that is current in its CMP cycle. The bank takes the requester's migratory permission (MIG_EN and
+MIG_MASK[c]) as one bit where it decodes the core ID, at the edge from CMP to UPD, together with
+copies of THRESHOLD and the two inject bits, so that no UPD path starts at the registers about
+400 um away. Counter and STATUS reads take a snapshot in the core
 domain over a second four-phase handshake. Each side's reset clears its own handshake levels, and
 a sender raises a new request only after the acknowledge has fallen, so a handshake cut by either
 reset recovers with no spurious transfer.
@@ -225,7 +234,7 @@ them to the core as one ordinary update, with no stall of core traffic.
 ====== ====================================== ===================================================
 Mode   Clocks                                 Held
 ====== ====================================== ===================================================
-func   ``clk`` 833.3 ps, ``pclk`` 10 ns,      ``scan_en`` = 0
+func   ``clk`` 714.2 ps, ``pclk`` 10 ns,      ``scan_en`` = 0
        unrelated
 shift  ``clk`` and ``pclk`` 10 ns, timed      ``rst_n`` = ``presetn`` = 1; ``scan_en`` free with
        together                               an input delay like the other scan ports
@@ -265,7 +274,7 @@ bank results               root                             an issue, an op in C
                                                             queue credit to clear, a release, a returning
                                                             credit, a mark, or reset
 hazard register            bank pipeline gate               an op in CMP
-victim buffer entry state  bank pipeline gate               a fill, a reservation taken or returned, a
+victim buffer entry state  bank pipeline gate               a reservation taken or settled in UPD, a
                                                             count, a response, a release, a pattern op,
                                                             or reset
 set-valid vector           bank results gate                a mark, or reset
@@ -429,7 +438,8 @@ skew between the hazard gate's branch and    60
 the SRAM clock buffers, at the limit
 derate, 5% of the 285 ps that the two        14
 branches do not share
-left for detours at 833 ps                   about 148
+left for detours at 833.3 ps                 about 148
+left for detours at 714.2 ps                 about 29
 ============================================ ===============
 
 The hazard register and the SRAM clock pins sit on different branches below the bank pipeline
@@ -438,10 +448,63 @@ buffer on the net of its bank's tree whose arrival is nearest the mean of the ba
 and reports each SRAM against that mean.
 
 The IR-drop limit is 3% per rail at 1.25 times full-load power. Static drop is linear in current,
-so the limit at full load is 3% / 1.25 = 2.4%. The macros count at 6 mW (tag), 3.5 mW (sharer) and
-2 mW (pattern) each at full load. Sign-off adds ``macro_mw`` to each macro's own Liberty power, so
+so the limit at full load is 3% / 1.25 = 2.4%. At 1.2 GHz the macros count at 6 mW (tag), 3.5 mW
+(sharer) and 2 mW (pattern) each at full load, and at 1.4 GHz at 7.0, 4.08 and 2.33 mW, the same
+energy at the faster clock. Sign-off adds ``macro_mw`` to each macro's own Liberty power, so
 each ``macro_mw`` is the customer's figure less that macro's power in the full-load run. If the
 slice is placed in a hierarchy, the 3% is shared between the levels, because their drops add.
+
+Speed grades
+~~~~~~~~~~~~
+
+The 1.4 GHz grade keeps every target of the 1.2 GHz grade except those that follow the clock. The
+mesh stop and the neighbouring slices of that grade close to the same clock, so each port keeps
+its share of the cycle.
+
+=============================================== =============== =============== ======================
+Quantity                                        1.2 GHz         1.4 GHz         Rule
+=============================================== =============== =============== ======================
+core clock period at SS                         833.3 ps        714.2 ps
+setup and hold uncertainty                      25 and 8 ps     25 and 8 ps     unchanged
+on-chip variation, cells and wires              5%              5%              unchanged
+request in and ``req_ready`` out                300 ps          258 ps          36.0% of the period
+grant out                                       330 ps          283 ps          39.6% of the period
+snoop out, snoop response in                    420 ps          360 ps          50.4% of the period
+scan ports in func                              416 ps          357 ps          half the period
+APB in and out                                  4.5 ns          4.5 ns          ``pclk`` unchanged
+insertion delay and skew, SRAM pins counted     380 and 60 ps   380 and 60 ps   unchanged
+macro power for IR at full load                 6, 3.5, 2 mW    7.0, 4.08,      scaled with the clock
+                                                                2.33 mW
+=============================================== =============== =============== ======================
+
+The layout of release 1.1 (route-6), timed at 714.2 ps with its extraction, misses on the stages
+below. Each figure is the worst slack of the stage at 833.3 ps, and 119.1 ps less is its slack at
+714.2 ps. The endpoints are those under 119.1 ps of slack.
+
+=========================== ========= ========== ==================================================
+Stage                       Endpoints Slack at   Change for 714.2 ps
+                                      833.3 ps
+=========================== ========= ========== ==================================================
+UPD write data to the tag   785       78.8 ps    the requester's migratory bit and THRESHOLD are
+and sharer SRAMs                                 registers of the op at UPD (see Clocks, resets and
+                                                 modes), and hold delay leaves the write-data pins
+CMP and victim buffer       210       60.0 ps    the entry state no longer waits for the fill
+                                                 decision
+SRAM read into the hazard   108       70.8 ps    none, the SRAM clock pins stay ahead of the
+and parity registers                             registers
+pattern read-modify-write   105       37.8 ps    as for the write data; its worst path ended in a
+loop                                             62 ps hold cell at the pattern SRAM pin
+ports                       58        74.2 ps    port budgets at their share of the cycle, port
+                                                 registers beside the pins as before
+core reset to the           48        58.8 ps    none
+registers
+clock gate enables          13        58.3 ps    the entry gate opens on the reservation, which UPD
+                                                 has from its first edge
+request fan-out             6         78.2 ps    none
+=========================== ========= ========== ==================================================
+
+Release 2.0's slack on each stage is given in its run record. The pattern loop stays in one cycle,
+as the requirements state. Latency stays at six cycles.
 
 Verification
 ------------
@@ -594,10 +657,11 @@ Writing the models settled the following points, which the interface now states.
 
 Adding MIG_MASK to the message model in release 1.2 settled the following points.
 
-* A request uses the bundle that is current in its UPD cycle, which in the model is the atomic
-  step that applies the directory to it. A request answered with Retry reads no bundle, and when
-  it is sent again it is a new decision with a new draw. A held grant keeps the code decided in
-  its UPD cycle, whatever bundle arrives before it leaves.
+* A request uses one bundle, which in the model is drawn in the atomic step that applies the
+  directory to it. The RTL takes it in the op's CMP cycle, one cycle before UPD, which the draw
+  covers as well. A request answered with Retry reads no bundle, and when it is sent again it is
+  a new decision with a new draw. A held grant keeps the code decided from its own bundle,
+  whatever bundle arrives before it leaves.
 * Prediction is allowed when CTRL.MIG_EN and MIG_MASK[c] are both 1, and nothing else reads
   either bit, so one draw covers both. CTRL.MIG_EN = 0, which release 1.1's model left out, is
   therefore covered at every moment, and a draw of its own would add rules but no states. No
