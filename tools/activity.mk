@@ -18,14 +18,14 @@ $(ACTIVITY_DIR)/start_state.f: $(ACTIVITY_DIR)/gate.f scripts/start_state.py
 	sed 's/^/--two-state-module /' $(@D)/start_state.txt > $@
 
 $(ACTIVITY_DIR)/%.bench.log: $(ACTIVITY_DIR)/gate.f $(ACTIVITY_DIR)/start_state.f
-	$(GATE_SIM) -f $< --top sf_slice_tb $(call start_state,$*) +test=$(call run_load,$*) > $@.part 2>&1 \
+	$(GATE_SIM) -f $< --top sf_slice_tb $(call start_state,$*) +test=$(call run_load,$*) $(BENCH_PERIOD) > $@.part 2>&1 \
 	  || { tail -20 $@.part; exit 1; }
 	grep -q '^BENCH PASS' $@.part || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 
 $(ACTIVITY_DIR)/%.nets.saif: $(ACTIVITY_DIR)/%.bench.log
 	rm -f $@ $@.part
-	$(GATE_SIM) -f $(ACTIVITY_DIR)/gate.f --top sf_slice_tb $(call start_state,$*) +test=$(call run_load,$*) \
+	$(GATE_SIM) -f $(ACTIVITY_DIR)/gate.f --top sf_slice_tb $(call start_state,$*) +test=$(call run_load,$*) $(BENCH_PERIOD) \
 	  --activity $@.part --activity-scope sf_slice_tb.dut \
 	  --activity-from $$(python3 scripts/activity_window.py --log $< --field start_ps) \
 	  -timeout $$(python3 scripts/activity_window.py --log $< --field end_ps) \

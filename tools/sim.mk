@@ -70,7 +70,7 @@ $(SIM_DIR)/start_state.f: $(SIM_RTL_FILES) $(SIM_MODELS) scripts/start_state.py
 	sed 's/^/--two-state-module /' $(@D)/start_state.txt > $@
 
 $(SRAM_ENABLE_DIR)/%/sim.pass: $(SIM_RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/sf_sram_monitor.sv $(SIM_DIR)/start_state.f
-	$(call sim_run,$(@D),sf_slice_tb,$(SIM_RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/sf_sram_monitor.sv,-f $(SIM_DIR)/start_state.f --two-state=random:$(SIM_SEED) +test=$* +sram_trace=$(@D)/trace.txt,BENCH PASS)
+	$(call sim_run,$(@D),sf_slice_tb,$(SIM_RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/sf_sram_monitor.sv,-f $(SIM_DIR)/start_state.f --two-state=random:$(SIM_SEED) +test=$* $(BENCH_PERIOD) +sram_trace=$(@D)/trace.txt,BENCH PASS)
 
 $(SRAM_ENABLE_DIR)/cases.pass: scripts/sram_enables.py scripts/test_sram_enables.py $(wildcard tests/cases/sram_enables_*.txt)
 	@mkdir -p $(@D)
@@ -96,7 +96,7 @@ $(QUARTER_REFUSAL_DIR)/sim.pass: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
 	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(@D)/files.f
 	rm -f $@
 	$(SIM_RUN) -f $(@D)/files.f --top sf_slice_tb --seed $(SIM_SEED) --threads $(THREADS) -nospecify \
-		+seed=$(SIM_SEED) +test=quarter +quarter_spacing=3 > $(@D)/sim.log 2>&1 || true
+		+seed=$(SIM_SEED) +test=quarter +quarter_spacing=3 $(BENCH_PERIOD) > $(@D)/sim.log 2>&1 || true
 	@! grep -q '^BENCH PASS' $(@D)/sim.log || { tail -30 $(@D)/sim.log; echo "the quarter run passed at a spacing of 3"; exit 1; }
 	@grep '^BENCH FAIL quarter load accepts [0-9.]* requests a cycle, outside 0.24 to 0.26$$' $(@D)/sim.log > $@.new \
 		|| { tail -30 $(@D)/sim.log; echo "no rate failure in $(@D)/sim.log"; exit 1; }

@@ -22,6 +22,10 @@ FAST_LIBS = $(call asap7_cells,FF) $(ASAP7_MACRO_LIBS)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# the testbench runs at the core clock of design.json, as sign-off runs it
+CLOCK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD = +period_ns=$(CLOCK_PERIOD_NS)
+
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only when that
 # hash changes, so a stage reruns on new content and never on a new date alone.
 # $(call content_stamp,STAMP,FILES,SETTINGS)
