@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 
 UNITS_PS = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}
-CLOCK_PERIOD_PS = 833.3
+
+with open("design.json") as design:
+    CLOCK_PERIOD_PS = json.load(design)["clocks"][0]["period_ns"] * 1e3
 
 
 def window(log):

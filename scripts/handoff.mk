@@ -42,7 +42,7 @@ handoff-package: final views targets power-groups ir-map
 		$(HANDOFF_DIR)/lib/
 	cp $(VIEWS_DIR)/sf_slice.v $(HANDOFF_DIR)/netlist/
 	cp $(VIEWS_DIR)/sf_slice.spef $(HANDOFF_DIR)/spef/
-	cp constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc $(HANDOFF_DIR)/sdc/
+	cp $(FLOW_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/sdc/
 
 # power of each load with its activity and window, the ratios of every seed
 	cp $(REPORT_DIR)/power_groups.txt $(REPORT_DIR)/power_ratios.txt $(REPORT_DIR)/gating.txt $(HANDOFF_DIR)/power/
