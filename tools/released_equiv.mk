@@ -7,33 +7,23 @@
 # refute in both modes.
 RELEASED_DIR = tb/proof/released
 RELEASED_EQUIV_DIR = $(EQUIV_DIR)/released
-RELEASED_EQUIV_UNITS = sf_csr sf_intake sf_grant_out
+# sf_csr left the list with release 1.2, whose MIG_MASK register changed its function on purpose.
+RELEASED_EQUIV_UNITS = sf_intake sf_grant_out
 RELEASED_EQUIV_JOBS = link released_strict released_replace control_strict control_replace
 RELEASED_EQUIV_BUDGET_S ?= 900
-RELEASED_EQUIV_SUPPORT = rtl/sf_clock_gate.sv rtl/sf_sync.sv
+RELEASED_EQUIV_SUPPORT = rtl/sf_clock_gate.sv
 RELEASED_EQUIV_JOB = tools/released_equiv_job.yaml.in
 
-sf_csr_SUPPORT = rtl/sf_clock_gate.sv rtl/sf_sync.sv
 sf_intake_SUPPORT = rtl/sf_clock_gate.sv
 sf_grant_out_SUPPORT = rtl/sf_clock_gate.sv
 
-sf_csr_CLOCKS = clk pclk
 sf_intake_CLOCKS = clk
 sf_grant_out_CLOCKS = clk
 
-# The two clocks of sf_csr need the control rule off, as in the checks of the whole design.
-sf_csr_CONTROL_RULE = off
 sf_intake_CONTROL_RULE = on
 sf_grant_out_CONTROL_RULE = on
 
-# Shift mode is left out. The upper counter halves of sf_csr count at every edge while scan_en
-# holds their gates open, which the released enables did not, and in shift the flops take the
-# chain instead.
-RELEASED_EQUIV_CONSTANTS = scan_en: 0
-
 # control faults
-sf_csr_FAULT = assign high_wake = !core_rst_n | low_carry;
-sf_csr_FAULT_INTO = assign high_wake = !core_rst_n;
 sf_intake_FAULT = .enable      (accept | push | move),
 sf_intake_FAULT_INTO = .enable      (accept | push),
 sf_grant_out_FAULT = .enable      (pulse_wake),
@@ -90,7 +80,6 @@ define released_job
 		-e "s|@LIBERTY@|$(call yaml_list,$(abspath $(SLOW_LIBS)))|" \
 		-e "s|@CLOCKS@|$(call yaml_list,$($*_CLOCKS))|" \
 		-e "s|@CONTROL_RULE@|$($*_CONTROL_RULE)|" \
-		-e "s|@CONSTANTS@|$(RELEASED_EQUIV_CONSTANTS)|" \
 		-e "s|@BUDGET@|$(RELEASED_EQUIV_BUDGET_S)|" \
 		-e "s|@THREADS@|$(THREADS)|" \
 		$(RELEASED_EQUIV_JOB) > $(@D)/job.yaml
