@@ -33,10 +33,11 @@ ci-steps:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
-# router violations and negative slack of the routed stage, unless tb/pending lists them
-route-gate: $(FLOW_DIR)/5_route.odb
+# router violations and negative slack after the routed stage's ECO round, unless a pending list
+# names them
+route-gate: $(FLOW_DIR)/6_eco.odb
 	scripts/test_route_gate.sh
-	python3 scripts/route_gate.py --log $(FLOW_DIR)/5_route.log --pending tb/pending
+	python3 scripts/route_gate.py --log $(FLOW_DIR)/6_eco.log --pending tb/pending $(wildcard signoff/pending)
 
 signoff-early: $(FLOW_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_place.def --out $(SIGNOFF_OUT)/early

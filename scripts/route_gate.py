@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Fail on router violations or negative slack of the routed stage that the pending list does not name.
+"""Fail on router violations or negative slack of a routed stage that the pending list does not name.
+
+The stage is the routing stage or the ECO round after it; where a log reports slack twice, before
+and after a repair, the last report counts.
 
 A row keyed '*', which says that any item may be listed, names no item, so it is not taken as one."""
 import argparse
@@ -9,7 +12,7 @@ import sys
 
 SCENES = {"ss": ("func", "ss"), "ff": ("func", "ff"), "shift_ss": ("shift", "ss"), "shift_ff": ("shift", "ff")}
 SLACK = re.compile(r"^slack (\S+)\s+setup\s+(\S+) tns\s+(\S+) hold\s+(\S+) tns\s+(\S+)$")
-VIOLATIONS = re.compile(r"^route: (\d+) router violations$")
+VIOLATIONS = re.compile(r"^(?:route|eco): (\d+) router violations$")
 
 
 def pending_keys(path):
@@ -30,12 +33,12 @@ def listed(keys, item):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--log", required=True, help="log of the routing stage")
-    parser.add_argument("--pending", required=True, help="the list of open items, tb/pending")
+    parser.add_argument("--log", required=True, help="log of the routing stage or its ECO round")
+    parser.add_argument("--pending", required=True, nargs="+", help="the lists of open items")
     parser.add_argument("--name", default="sf_slice")
     args = parser.parse_args()
 
-    keys = pending_keys(args.pending)
+    keys = [key for path in args.pending for key in pending_keys(path)]
     violations = []
     slack = {}
     with open(args.log) as log:
