@@ -44,6 +44,15 @@ export MAX_ROUTING_LAYER := M7
 export PLACE_DENSITY := 0.72
 export HAZARD_REGISTERS := *u_hazard.*
 
+# spare cells
+export SPARE_PREFIX := spare_
+export SPARE_GROUP := $(foreach cell,inv:INVx2 inv:INVx2 nand2:NAND2x1 nand2:NAND2x1 nor2:NOR2x1 nor2:NOR2x1 \
+	aoi21:AOI21x1 oai21:OAI21x1 buf:BUFx4 dff:DFFHQNx1,$(cell)_ASAP7_75t_L)
+export SPARE_TIE_CELL := TIELOx1_ASAP7_75t_L
+export SPARE_AREA_PCT := 1.0
+export SPARE_REACH := 40
+export SPARE_TILE_FILL := 0.2
+
 COMMON_VARS := TECH_LEF SC_LEF MACRO_LEF SS_LIB_FILES FF_LIB_FILES FLOW_SDC
 FLOORPLAN_VARS := FLOW_NETLIST FLOW_SDC CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_WIDTH CORE_HEIGHT MACRO_HALO MACRO_STACK_GAP \
 	SPINE_WIDTH CHANNEL_WIDTH CHANNEL_MIN_WIDTH BLOCKAGE_MAX_GAP PIN_PITCH_SOUTH PIN_PITCH_WEST \
@@ -51,8 +60,9 @@ FLOORPLAN_VARS := FLOW_NETLIST FLOW_SDC CORE_UTILIZATION CORE_ASPECT_RATIO CORE_
 SCAN_VARS := SCAN_EXCLUDE
 PDN_VARS := MACRO_HALO BUMP_PITCH BUMP_OFFSET BUMP_PAD TOP_STRAP_PITCH
 PLACE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY HAZARD_REGISTERS
+SPARE_VARS := SPARE_PREFIX SPARE_GROUP SPARE_TIE_CELL SPARE_AREA_PCT SPARE_REACH SPARE_TILE_FILL
 
-.PHONY: floorplan place picture readme-picture check-floorplan
+.PHONY: floorplan place spare picture readme-picture check-floorplan spare-cells
 
 # content stamps
 settings = $(foreach var,COMMON_VARS $(1),$(foreach value,$($(var)),$(value)=$($(value))))
@@ -69,6 +79,9 @@ $(FLOW_DIR)/pdn.stamp: FORCE $(FLOW_DIR)/1_scan.odb
 $(FLOW_DIR)/place.stamp: FORCE $(FLOW_DIR)/1_pdn.odb
 	$(call content_stamp,$@,flow/setup.tcl flow/place.tcl $(FLOW_SDC) $(FLOW_DIR)/1_pdn.odb,$(call settings,PLACE_VARS))
 
+$(FLOW_DIR)/spare.stamp: FORCE $(FLOW_DIR)/2_place.odb
+	$(call content_stamp,$@,flow/setup.tcl flow/spare_cells.tcl $(FLOW_DIR)/2_place.odb,$(call settings,SPARE_VARS))
+
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	$(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/1_floorplan.log; exit 1; }
 
@@ -81,6 +94,9 @@ $(FLOW_DIR)/1_pdn.odb: $(FLOW_DIR)/pdn.stamp
 $(FLOW_DIR)/2_place.odb: $(FLOW_DIR)/place.stamp
 	$(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/2_place.log 2>&1 || { tail -20 $(FLOW_DIR)/2_place.log; exit 1; }
 
+$(FLOW_DIR)/2_spare.odb: $(FLOW_DIR)/spare.stamp
+	$(PNR_RUN) flow/spare_cells.tcl > $(FLOW_DIR)/2_spare.log 2>&1 || { tail -20 $(FLOW_DIR)/2_spare.log; exit 1; }
+
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/2_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/2_place.def LAYOUT_IMAGE=$@ LAYOUT_HIDDEN_LAYERS="M5 M6 M7 M8 M9" LAYOUT_WIDTH=$(LAYOUT_WIDTH) \
 		openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
@@ -88,6 +104,7 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/2_place.odb flow/picture.tcl
 
 floorplan: $(FLOW_DIR)/1_pdn.odb
 place: $(FLOW_DIR)/2_place.odb
+spare: $(FLOW_DIR)/2_spare.odb
 picture: $(FLOW_DIR)/place.png
 
 # pictures
@@ -118,3 +135,11 @@ check-floorplan: $(FLOW_DIR)/2_place.odb
 	python3 scripts/test_check_floorplan.py --cases tests/cases/floorplan_faults.txt --settings flow/flow.mk \
 		--floorplan-def $(FLOW_DIR)/1_scan.def --def $(FLOW_DIR)/2_place.def \
 		--lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --pin-table $(PIN_TABLE) --work $(FLOW_DIR)/faults
+
+# spare cells, then the same check on copies with faults put in
+spare-cells: $(FLOW_DIR)/2_spare.odb
+	python3 scripts/spare_cells.py --def $(FLOW_DIR)/2_spare.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+		--prefix $(SPARE_PREFIX) --group $(SPARE_GROUP) --max-distance $(SPARE_REACH)
+	python3 scripts/spare_cells.py --def $(FLOW_DIR)/2_spare.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+		--prefix $(SPARE_PREFIX) --group $(SPARE_GROUP) --max-distance $(SPARE_REACH) \
+		--faults tests/cases/spare_cells_faults.txt --work $(FLOW_DIR)/faults

@@ -1,4 +1,4 @@
-set input_db $::env(FLOW_DIR)/2_place.odb
+set input_db $::env(FLOW_DIR)/2_spare.odb
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
 set db [ord::get_db]
@@ -41,14 +41,20 @@ proc clock_source {net} {
 # scan flops
 # Every flop outside the synchronizers must have been swapped for its scan twin.
 # Flops with an asynchronous reset are the reset synchronizer stages, the only ones of their kind.
+# Spare flops are plain flops for metal changes and stay off the chains.
 set flops {}
 set reset_stages 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} {
     continue
   }
   if {[scan_excluded [$inst getName]]} {
+    continue
+  }
+  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
+    incr spare_flops
     continue
   }
   if {[$master findMTerm SI] eq "NULL"} {
@@ -66,7 +72,7 @@ foreach inst [$block getInsts] {
   lappend flops [list $inst $x $y $clock]
 }
 set flop_count [llength $flops]
-puts "scan: $flop_count scan flops, $reset_stages reset synchronizer stages left out"
+puts "scan: $flop_count scan flops, $reset_stages reset synchronizer stages and $spare_flops spare flops ($::env(SPARE_PREFIX)*) left out"
 
 # clock order
 # Flops are listed along the clock network, gate by gate, so that neighbours in a chain share a
