@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF, for pin directions")
     parser.add_argument("--synchronizers", nargs="+", default=[],
                         help="instance patterns of synchronizer flops, which may run free")
+    parser.add_argument("--spares", nargs="+", default=[],
+                        help="instance patterns of spare flops, which run free and are left out of the share")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -82,8 +84,14 @@ def main():
             sys.exit(f"gating: flop {name} ({cell}) has no clock connection")
         gates, root, inversions = trace(clock, drivers, aliases, ports, instances)
         synchronizer = any(fnmatch.fnmatchcase(name, pattern) for pattern in args.synchronizers)
+        spare = any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spares)
         rows.append({"name": name, "gates": gates, "root": root, "synchronizer": synchronizer,
-                     "inversions": inversions})
+                     "spare": spare, "inversions": inversions})
+
+    # Spare flops take the clock only so that a metal change can use them, and they hold a tied
+    # input, so the share counts the design's own flops.
+    spares = [row for row in rows if row["spare"]]
+    rows = [row for row in rows if not row["spare"]]
     if not rows:
         sys.exit(f"gating: no flops in {args.netlist}")
 
@@ -91,9 +99,11 @@ def main():
     gated = sum(1 for row in rows if row["gates"])
     synchronizers = [row for row in rows if row["synchronizer"]]
     free = [row for row in rows if not row["gates"] and not row["synchronizer"]]
-    odd_roots = [row for row in rows if row["root"] not in ports]
+    odd_roots = [row for row in rows + spares if row["root"] not in ports]
     inverted = [row for row in rows if row["inversions"] % 2]
     share = 100.0 * gated / total
+    spares_gated = sum(1 for row in spares if row["gates"])
+    share_with_spares = 100.0 * (gated + spares_gated) / (total + len(spares))
     depth = Counter(len(row["gates"]) for row in rows)
     roots = Counter(row["root"] for row in rows if row["root"] in ports)
     gate_count = sum(1 for cell, _ in instances.values() if CLOCK_GATE.match(cell))
@@ -113,6 +123,9 @@ def main():
         f"gated share %         {share:.2f}",
         f"synchronizer flops    {len(synchronizers)} ({sum(1 for row in synchronizers if not row['gates'])} free)",
         f"free other flops      {len(free)}",
+        f"spare flops           {len(spares)} ({' '.join(args.spares) or 'no pattern given'}), "
+        f"{len(spares) - spares_gated} free, left out of the flops and the share",
+        f"share with spares %   {share_with_spares:.2f}",
         f"clock gates           {gate_count}",
         f"inverted clock pins   {len(inverted)}",
         "gating levels         " + ", ".join(f"{level}: {count}" for level, count in sorted(depth.items())),

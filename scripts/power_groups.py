@@ -150,12 +150,15 @@ class Design:
                 raise GroupError(f"clock buffer {name} has no input")
 
 
-def classify(design):
+def classify(design, spare_prefix):
     instances = design.instances
     kind = {}
 
-    # physical cells and macros
+    # physical cells, macros and spares
     for name, (cell, _) in instances.items():
+        if name.startswith(spare_prefix):
+            kind[name] = ("spare", spare_prefix)
+            continue
         if cell in design.macros:
             kind[name] = ("macro", cell)
             continue
@@ -370,10 +373,12 @@ def group_name(entry):
         return f"SRAM {entry[1]}"
     if entry[0] == "unloaded":
         return f"{entry[1]} reaching no register, macro or port"
+    if entry[0] == "spare":
+        return f"spare cells {entry[1]}*"
     return f"physical {entry[1]}"
 
 
-def group_order(macros):
+def group_order(macros, spare_prefix):
     order = [label for _, label in CLOCK_LEVELS]
     for state in ("gated", "free"):
         order += [f"flops {UNIT_LABELS.get(unit, unit)}, {state}" for unit in UNIT_NAMES]
@@ -381,6 +386,7 @@ def group_order(macros):
     order += [f"logic {UNIT_LABELS.get(unit, unit)}" for unit in UNIT_NAMES]
     order += [f"buffers {UNIT_LABELS.get(unit, unit)}" for unit in UNIT_NAMES]
     order += [f"{group} reaching no register, macro or port" for group in ("logic", "buffers")]
+    order += [f"spare cells {spare_prefix}*"]
     order += [f"physical {group}" for group, _ in PHYSICAL]
     order += [f"SRAM {master}" for master in sorted(macros)]
     return order
@@ -437,6 +443,7 @@ def main():
     parser.add_argument("--activity", action="append", default=[],
                         help="NAME:SAIF:BENCH_LOG, the activity of a load and the testbench log of its window")
     parser.add_argument("--design", required=True, help="what the figures were taken on")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -444,9 +451,9 @@ def main():
         if not Path(args.netlist).is_file():
             raise GroupError(f"no netlist {args.netlist}")
         design = Design(args.netlist, args.lef)
-        kind = classify(design)
+        kind = classify(design, args.spare_prefix)
         groups = {name: group_name(entry) for name, entry in kind.items()}
-        order = group_order(design.macros & {cell for cell, _ in design.instances.values()})
+        order = group_order(design.macros & {cell for cell, _ in design.instances.values()}, args.spare_prefix)
         counts = Counter(groups.values())
         empty = [group for group in required_groups(design.macros & {cell for cell, _ in design.instances.values()})
                  if not counts[group]]
@@ -497,6 +504,8 @@ def report(args, loads, order, counts, activities):
     lines = [f"design    {args.design}", f"netlist   {args.netlist}"]
     lines += [f"activity  {text}" for text in activities.values()]
     lines += ["share     % of the load's standard-cell power, which leaves out the SRAM rows",
+              f"spares    {counts[f'spare cells {args.spare_prefix}*']} spare cells ({args.spare_prefix}*) in a group "
+              "of their own; the clock buffers that feed the spare flops stay in the clock groups",
               f"SRAM      rows marked '{ESTIMATE}' rest on the macros' typical Liberty data alone", "", header]
 
     def row(label, count, values):

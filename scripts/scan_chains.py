@@ -215,7 +215,7 @@ def trace_chains(ports, aliases, cells, chain_count):
         chains.append((chain, flops, inversions % 2, lockups))
 
     missing = [name for master, name, pins in cells if is_scan_flop(master) and name not in on_chain]
-    return chains, missing
+    return chains, missing, on_chain
 
 
 def main():
@@ -224,14 +224,21 @@ def main():
     parser.add_argument("--top", default="sf_slice")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--out", required=True, help="chain list for the shift simulation")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     arguments = parser.parse_args()
 
     try:
         ports, aliases, cells = read_netlist(arguments.netlist, arguments.top)
-        chains, missing = trace_chains(ports, aliases, cells, arguments.chains)
+        chains, missing, on_chain = trace_chains(ports, aliases, cells, arguments.chains)
     except (NetlistError, OSError) as error:
         print(f"scan chains: FAIL, {error}")
         return 1
+
+    # Spare flops stay off the chains, so that a metal change which uses one leaves every chain whole.
+    spares = [name for master, name, pins in cells
+              if name.startswith(arguments.spare_prefix) and (is_scan_flop(master) or "CLK" in pins)]
+    spares_on_chain = [name for name in spares if name in on_chain]
+    missing = [name for name in missing if not name.startswith(arguments.spare_prefix)]
 
     with open(arguments.out, "w") as handle:
         for chain, flops, invert, lockups in chains:
@@ -239,7 +246,11 @@ def main():
     for chain, flops, invert, lockups in chains:
         print(f"chain {chain:2d}: {flops} flops, {lockups} lockup latches, {'inverting' if invert else 'not inverting'}")
     total = sum(chain[1] for chain in chains)
-    print(f"scan chains: {len(chains)} chains, {total} flops")
+    print(f"scan chains: {len(chains)} chains, {total} flops, "
+          f"{len(spares) - len(spares_on_chain)} spare flops ({arguments.spare_prefix}*) off the chains")
+    if spares_on_chain:
+        print(f"scan chains: FAIL, {len(spares_on_chain)} spare flops on a chain, such as {spares_on_chain[0]}")
+        return 1
     if missing:
         print(f"scan chains: FAIL, {len(missing)} scan flops on no chain, such as {missing[0]}")
         return 1

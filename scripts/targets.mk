@@ -77,10 +77,20 @@ power-ratios: $(foreach run,$(POWER_RUNS),$(ACTIVITY_DIR)/$(run).power.json $(AC
 
 gating: $(TARGET_NETLIST)
 	python3 scripts/gating_report.py --netlist $< --lef $(SC_LEF) $(MACRO_LEF) \
-		--synchronizers $(foreach pattern,$(SYNCHRONIZERS),'$(pattern)') --report $(REPORT_DIR)/gating.txt
+		--synchronizers $(foreach pattern,$(SYNCHRONIZERS),'$(pattern)') --spares '$(SPARE_PREFIX)*' \
+		--report $(REPORT_DIR)/gating.txt
 
+# The SLVT share counts the design's own cells. Spare cells are all LVT and would lower it, so
+# the share is taken on a copy of the layout without them.
 vt: $(TARGET_DEF)
-	python3 scripts/vt_report.py $< --report $(REPORT_DIR)/vt.txt
+	@mkdir -p $(REPORT_DIR)
+	awk -v prefix=$(SPARE_PREFIX) -v out=$(REPORT_DIR)/vt_design.def \
+		'/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} \
+		inside && $$1 == "-" && index($$2, prefix) == 1 {spares++; next} {print > out} \
+		END {print "spare cells           " spares + 0 " (" prefix "*), left out of the share"}' \
+		$< > $(REPORT_DIR)/vt_spares.txt
+	python3 scripts/vt_report.py $(REPORT_DIR)/vt_design.def --report $(REPORT_DIR)/vt.txt; status=$$?; \
+		tee -a $(REPORT_DIR)/vt.txt < $(REPORT_DIR)/vt_spares.txt; exit $$status
 
 # The run's exit is not trusted alone, the report needs both rails from its log.
 $(REPORT_DIR)/ir/ir.log: $(ACTIVITY_DIR)/workload-s$(REPORT_SEED).pins.saif $(TARGET_DB) $(IR_BUMPS) scripts/ir_scaled.tcl
