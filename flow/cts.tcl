@@ -200,6 +200,43 @@ foreach placement $placements {
     [$inst getName] [pin_arrival [$inst findITerm clk]] $target]
 }
 puts "cts: $moved SRAM clock buffers moved in the second pass"
+
+# spare flops on the register leaves
+# Each spare flop takes the clock of the nearest leaf net that clocks registers, so that a
+# metal-only change finds it clocked, and the tree keeps no branch of its own for it.
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$inst getMaster] findMTerm GCLK] ne "NULL"
+      || [string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
+    continue
+  }
+  set driver [net_driver [$clock_pin getNet]]
+  if {$driver ne ""} {
+    dict set leaves [$clock_pin getNet] [[$driver getInst] getLocation]
+  }
+}
+set hung 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e18
+  dict for {net location} $leaves {
+    lassign $location leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $clock_pin connect $best
+  incr hung
+}
+puts "cts: $hung spare flops hung on register leaves"
 detailed_placement
 
 # hold the tree

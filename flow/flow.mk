@@ -50,7 +50,10 @@ export SPARE_GROUP := $(foreach cell,inv:INVx2 inv:INVx2 nand2:NAND2x1 nand2:NAN
 	aoi21:AOI21x1 oai21:OAI21x1 buf:BUFx4 dff:DFFHQNx1,$(cell)_ASAP7_75t_L)
 export SPARE_TIE_CELL := TIELOx1_ASAP7_75t_L
 export SPARE_AREA_PCT := 1.0
-export SPARE_REACH := 40
+# Groups are placed within 36 um of every placed cell, so that the cells that the tree and repair
+# add later still lie within the plan's 40 um.
+export SPARE_REACH := 36
+SPARE_REACH_LIMIT := 40
 export SPARE_TILE_FILL := 0.2
 
 COMMON_VARS := TECH_LEF SC_LEF MACRO_LEF SS_LIB_FILES FF_LIB_FILES FLOW_SDC
@@ -137,9 +140,9 @@ check-floorplan: $(FLOW_DIR)/2_place.odb
 		--lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --pin-table $(PIN_TABLE) --work $(FLOW_DIR)/faults
 
 # spare cells, then the same check on copies with faults put in
-spare-cells: $(FLOW_DIR)/2_spare.odb
-	python3 scripts/spare_cells.py --def $(FLOW_DIR)/2_spare.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
-		--prefix $(SPARE_PREFIX) --group $(SPARE_GROUP) --max-distance $(SPARE_REACH)
-	python3 scripts/spare_cells.py --def $(FLOW_DIR)/2_spare.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
-		--prefix $(SPARE_PREFIX) --group $(SPARE_GROUP) --max-distance $(SPARE_REACH) \
+spare-cells: $(FLOW_DIR)/4_cts.odb
+	python3 scripts/spare_cells.py --def $(FLOW_DIR)/4_cts.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+		--prefix $(SPARE_PREFIX) --group $(SPARE_GROUP) --max-distance $(SPARE_REACH_LIMIT)
+	python3 scripts/spare_cells.py --def $(FLOW_DIR)/4_cts.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+		--prefix $(SPARE_PREFIX) --group $(SPARE_GROUP) --max-distance $(SPARE_REACH_LIMIT) \
 		--faults tests/cases/spare_cells_faults.txt --work $(FLOW_DIR)/faults

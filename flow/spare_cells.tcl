@@ -202,12 +202,9 @@ puts "spare: $added groups added for coverage"
 
 # groups
 # The cells of a group are laid side by side on the row of their place and legalized together
-# with the design. Every input is tied, the flop's clock is the core clock so that the tree
-# balances it with the registers, and every output is left open.
-set clock_net [[$block findBTerm clk] getNet]
-if {$clock_net eq "NULL"} {
-  error "no clk net"
-}
+# with the design. Every input is tied but the flop's clock, and every output is left open. The
+# tree step hangs each spare flop on the nearest register leaf of the core clock once the tree
+# stands, so that the flops add no branch of their own to the tree.
 set row_height [$tie_master getHeight]
 set groups {}
 set group 0
@@ -235,9 +232,7 @@ foreach place $places {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        $iterm connect $clock_net
-      } else {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
         $iterm connect $tie_net
       }
     }
@@ -342,7 +337,7 @@ puts "spare: $unnamed groups among unnamed cells only"
 
 lassign [farthest $nearest] cell_index distance
 set spare_area [expr {$group_area * [llength $groups]}]
-puts [format "spare: %d groups, %d cells, %d flops on clk, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
+puts [format "spare: %d groups, %d cells, %d flops, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
   [llength $groups] $spare_count $flop_count $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
 puts [format "spare: farthest cell %s, %.1f um from a group (limit %s um)" \
   [lindex [lindex $cells $cell_index] 2] [expr {double($distance) / $dbu}] $::env(SPARE_REACH)]
