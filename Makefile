@@ -22,8 +22,8 @@ SIGNOFF_OUT = build/signoff
 all: place picture
 
 # checks run at every landing
-CI_STEPS = signoff-function route-gate equiv-synth equiv-5_route released-equiv check-floorplan macro-straps signoff-early reset-x scan-shift sram-enables \
-	quarter-refusal
+CI_STEPS = signoff-function route-gate equiv-synth equiv-5_route released-equiv check-floorplan spare-cells macro-straps signoff-early reset-x \
+	scan-shift sram-enables quarter-refusal
 
 ci: $(CI_STEPS)
 
@@ -50,7 +50,7 @@ FINAL_LAYOUT = TARGET_DB=$(FLOW_DIR)/6_final.odb TARGET_DEF=$(FLOW_DIR)/6_final.
 	TARGET_STAGE="routed design $(FLOW_DIR)/6_final, extracted parasitics"
 
 # the project's own scripts on the final layout
-FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map reset-x scan-shift equiv-6_final final-clock
+FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map reset-x scan-shift sram-enables equiv-6_final final-clock
 
 # insertion delay and skew of the final database, on its extraction
 $(FLOW_DIR)/6_final_clock.rpt: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_eco.spef scripts/clock_report.tcl

@@ -16,6 +16,8 @@ BUFFER = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
 CLOCK_PINS = ("CLK", "clk")
 PHYSICAL = (("taps", re.compile(r"^TAPCELL")), ("fill", re.compile(r"^FILLER")), ("decap", re.compile(r"^DECAP")))
 HOLD = re.compile(r"^hold\d+$")
+# the flow's delay cells on the short branches into SRAM inputs
+SRAM_HOLD = re.compile(r"^sram_hold\d+$")
 # the ECO's patch names its cells eco1_*
 LOGIC = re.compile(r"^(_\d+_|eco\d+_\w+)$")
 REPAIR = re.compile(r"^(rebuffer|split|input|output|load_slew|wire|remap|max_cap|max_length|fanout|"
@@ -53,7 +55,7 @@ CLOCK_LEVELS = [
     ("second gates", "clock second-level gates"),
     ("below second gates", "clock buffers below second-level gates"),
 ]
-HOLD_GROUPS = [("hold sram", "hold cells into SRAM inputs"), ("hold other", "hold cells, other")]
+HOLD_GROUPS = [("hold sram", "hold cells for SRAM inputs, at the pin or on a short branch"), ("hold other", "hold cells, other")]
 TOTAL_TOLERANCE = 1e-3
 ESTIMATE = "estimate: typical-only SRAM views"
 
@@ -234,7 +236,12 @@ def classify(design, spare_prefix):
 
     # hold cells, those into SRAM inputs through a chain of hold cells
     for name, (cell, _) in instances.items():
-        if name in kind or not HOLD.match(name):
+        if name in kind:
+            continue
+        if SRAM_HOLD.match(name):
+            kind[name] = ("hold", "hold sram")
+            continue
+        if not HOLD.match(name):
             continue
         frontier = [name]
         seen = {name}
