@@ -49,8 +49,10 @@ proc load {name files} {
     lappend files tb/models/$macro.v
     lappend blackboxes --blackboxed-module $macro
   }
+  # An input left open would read as 0 after setundef and tie off its logic in both copies, so
+  # a port that the proof top does not connect stops the run.
   read_slang {*}$files tb/models/sram_model.v tb/cells/ICGx1_ASAP7_75t_SL.v tb/proof/sf_event_proof_top.sv \
-    --top sf_event_proof_top -G BANK=$bank {*}$blackboxes
+    --top sf_event_proof_top -G BANK=$bank {*}$blackboxes -Werror=unconnected-input-port
   hierarchy -top sf_event_proof_top
   yosys proc
   flatten

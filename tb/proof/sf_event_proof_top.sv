@@ -49,19 +49,20 @@ module sf_event_proof_top #(
   input  logic [7:0]  other_pattern_parity
 );
 
-  logic       apb_rst_n;
-  logic       cfg_mig_en;
-  logic       cfg_par_inject;
-  logic       cfg_pat_inject;
-  logic [1:0] cfg_threshold;
-  logic       ev_error;
-  logic       ev_retry;
-  logic       ev_migratory;
-  logic       ev_demote;
-  logic       ev_promote;
-  logic       ev_tag_parity;
-  logic       ev_pattern_parity;
-  logic [7:0] bank_bit;
+  logic        apb_rst_n;
+  logic        cfg_mig_en;
+  logic        cfg_par_inject;
+  logic        cfg_pat_inject;
+  logic [1:0]  cfg_threshold;
+  logic [15:0] cfg_mig_mask;
+  logic        ev_error;
+  logic        ev_retry;
+  logic        ev_migratory;
+  logic        ev_demote;
+  logic        ev_promote;
+  logic        ev_tag_parity;
+  logic        ev_pattern_parity;
+  logic [7:0]  bank_bit;
 
   assign bank_bit = 8'b1 << BANK;
 
@@ -88,6 +89,7 @@ module sf_event_proof_top #(
     .cfg_par_inject    (cfg_par_inject),
     .cfg_pat_inject    (cfg_pat_inject),
     .cfg_threshold     (cfg_threshold),
+    .cfg_mig_mask      (cfg_mig_mask),
     .push_valid        (push_valid),
     .push_data         (push_data),
     .queue_credit      (queue_credit),
@@ -131,6 +133,7 @@ module sf_event_proof_top #(
     .cfg_par_inject    (cfg_par_inject),
     .cfg_pat_inject    (cfg_pat_inject),
     .cfg_threshold     (cfg_threshold),
+    .cfg_mig_mask      (cfg_mig_mask),
     .config_needed     (config_needed),
     .ev_request        (ev_request),
     .ev_snoop          (ev_snoop),
