@@ -119,6 +119,7 @@ write_stage 6_eco
 if {$rerouted} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
   write_spef $::env(FLOW_DIR)/6_eco.spef
+  read_spef $::env(FLOW_DIR)/6_eco.spef
 } else {
   file copy -force $::env(FLOW_DIR)/5_route.spef $::env(FLOW_DIR)/6_eco.spef
 }

@@ -60,8 +60,12 @@ check_clock_cells
 write_stage 5_route
 
 # timing on extracted wires
+# The reports read the written SPEF back, as the ECO round and sign-off do. Timed straight from
+# the extraction, without that round trip, a routed block read up to 40 ps worse at SS than
+# sign-off's own extraction did.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $::env(FLOW_DIR)/5_route.spef
+read_spef $::env(FLOW_DIR)/5_route.spef
 foreach scene {ss ff} {
   report_clock_latency -clock clk -scenes $scene -digits 1
 }
