@@ -385,6 +385,27 @@ Wide read words stay in their channel. Only requests, results and counter events
 spine, over the macros on M5 to M7, which the macros leave free. The south pins meet the spine and
 the ends of the channels, and the west pins cross the west slabs on M6. Signals route up to M7.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells serve later metal-only changes. They come in groups of eleven cells, two inverters
+(INVx2), two NAND2, two NOR2, an AOI21, an OAI21, a BUFx4 and a flop (DFFHQNx1), all LVT, beside
+one TIELO that ties every input. Outputs are left open. The spare stage runs after placement. It
+finds the logic regions from the placed cells, lays a grid over them at the pitch that makes the
+groups about 1% of the standard-cell area, and adds groups until no placed cell lies more than
+36 um from one, so that the cells that the tree and repair add later still lie within 40 um.
+Every bank's region, the spine and the register block hold groups. The groups are legalized,
+their cells locked in place, and every cell but the flop is kept from repair.
+
+The flops are outside the scan chains. Their clocks are left open until the tree stands, and the
+tree step then connects each to the nearest leaf net that clocks registers, so that the tree
+keeps no branch for them and a change finds its flop clocked. Cells are named
+``spare_g<group>_<kind>`` (``spare_g12_nand2_1``, ``spare_g12_dff``) with the tie net
+``spare_g<group>_tie``, so that a change finds the nearest group by query. A metal-only change
+takes a gate's inputs off the tie net and its output onto the nets it serves. The gated-flop
+share, the SLVT share, the power groups and the scan trace count the spares on their own, as each
+report states.
+
 Power grid
 ----------
 

@@ -23,12 +23,13 @@ output_ns = [0.0, 0.357]
 
 # Sign-off adds macro_mw to each macro's own Liberty power, so each figure is the specification's
 # per-macro power at full load for this grade (7.0, 4.08 and 2.33 mW) less the mean Liberty power of
-# that macro in the full-load workload at 714.2 ps (1.817, 1.810 and 1.810 mW).
+# that macro in the full-load workload at 714.2 ps (1.377, 1.370 and 1.370 mW in power/instances.tsv
+# of the sign-off run of trial t4, runs/speed-1.rst).
 [power]
 mode = "func"
-macro_mw.fakeram7_256x256 = 5.18
-macro_mw.fakeram_256x128 = 2.27
-macro_mw.fakeram_256x64 = 0.52
+macro_mw.fakeram7_256x256 = 5.62
+macro_mw.fakeram_256x128 = 2.71
+macro_mw.fakeram_256x64 = 0.96
 
 [[macro]]
 name = "fakeram7_256x256"
