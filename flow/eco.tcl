@@ -37,6 +37,13 @@ if {!$rerouted} {
     dict set pin_counts [$net getName] [llength [$net getITerms]]
   }
 
+  # hold on extracted wires
+  # Repair below times on estimates once the incremental route starts, and took a hold miss of
+  # 2.4 ps against the 5 ps margin for none, which sign-off's extraction read as -0.3 ps.
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_branch_hold $::env(HOLD_MARGIN) all
+  set_dont_use $::env(HOLD_CELLS)
+
   # repair
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

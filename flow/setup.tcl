@@ -99,22 +99,24 @@ proc report_scenes {} {
 # repair may use them, because one gives the delay of several buffers in less area.
 proc repair_hold {} {
   unset_dont_use $::env(HOLD_CELLS)
-  repair_sram_hold $::env(HOLD_MARGIN)
+  repair_branch_hold $::env(HOLD_MARGIN) sram
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   set_dont_use $::env(HOLD_CELLS)
 }
 
-# hold at SRAM inputs
+# hold on short branches
 # The short path into an SRAM input is mostly an unchanged word through one gate of the write
 # select, and it ends on the same pin as the update's long path. Hold repair would put its delay
 # at that pin, on both paths. The delay cell goes instead before the first input pin of the short
 # path whose latest path leaves room for it, so that only the short path pays. Taken from the
-# start, one cell on a shared select serves every bit behind it.
+# start, one cell on a shared select serves every bit behind it. With ends set to all, every
+# endpoint is mended so, the endpoint's own pin included, which the ECO round uses on extracted
+# wires, where repair would time on estimates.
 proc pin_setup_slack {pin} {
   return [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
 }
 
-proc repair_sram_hold {margin} {
+proc repair_branch_hold {margin ends_kind} {
   set block [ord::get_db_block]
   set room $::env(SRAM_HOLD_SETUP_ROOM)
   set inserted 0
@@ -130,9 +132,10 @@ proc repair_sram_hold {margin} {
         continue
       }
       set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-        lappend ends [list $pin [get_property $path slack] [get_property $path points]]
+      if {$inst eq "NULL" || ($ends_kind eq "sram" && ![[$inst getMaster] isBlock])} {
+        continue
       }
+      lappend ends [list $pin [get_property $path slack] [get_property $path points]]
     }
     if {[llength $ends] == 0} {
       break
@@ -148,10 +151,13 @@ proc repair_sram_hold {margin} {
           break
         }
       }
+      set candidates [expr {$ends_kind eq "sram" ? [lrange $points 0 end-1] : $points}]
       set target ""
-      foreach point [lrange $points 0 end-1] {
+      foreach point $candidates {
         set candidate [get_property $point pin]
-        if {[get_property $candidate direction] ne "input" || ![string match */* [get_full_name $candidate]]} {
+        set name [get_full_name $candidate]
+        if {[get_property $candidate direction] ne "input" || ![string match */* $name]
+            || [regexp {/(CLK|clk)$} $name]} {
           continue
         }
         if {[pin_setup_slack $candidate] >= $room} {
@@ -164,12 +170,14 @@ proc repair_sram_hold {margin} {
         continue
       }
       insert_buffer -buffer_cell $cell -load_pins [get_full_name $target] \
-        -buffer_name sram_hold -net_name sram_hold
+        -buffer_name ${ends_kind}_hold -net_name ${ends_kind}_hold
       incr inserted
     }
-    estimate_parasitics -placement
+    if {$ends_kind eq "sram"} {
+      estimate_parasitics -placement
+    }
   }
-  puts "sram hold: $inserted delay cells on short branches, $left SRAM inputs without room on their short path"
+  puts "$ends_kind hold: $inserted delay cells on short branches, $left ends without room on their short path"
 }
 
 # endpoints that miss hold by more than the margin, by kind, in each scene

@@ -15,7 +15,7 @@ CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
 CLOCK_PINS = ("CLK", "clk")
 PHYSICAL = (("taps", re.compile(r"^TAPCELL")), ("fill", re.compile(r"^FILLER")), ("decap", re.compile(r"^DECAP")))
-HOLD = re.compile(r"^hold\d+$")
+HOLD = re.compile(r"^(all_)?hold\d+$")
 # the flow's delay cells on the short branches into SRAM inputs
 SRAM_HOLD = re.compile(r"^sram_hold\d+$")
 # the ECO's patch names its cells eco1_*
