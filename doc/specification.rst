@@ -499,33 +499,38 @@ macro power for IR at full load                 6, 3.5, 2 mW    7.0, 4.08,      
 =============================================== =============== =============== ======================
 
 The layout of release 1.1 (route-6), timed at 714.2 ps with its extraction, misses on the stages
-below. Each figure is the worst slack of the stage at 833.3 ps, and 119.1 ps less is its slack at
-714.2 ps. The endpoints are those under 119.1 ps of slack.
+below. The first figure is the worst slack of the stage at 833.3 ps, and 119.1 ps less is its
+slack at 714.2 ps. The endpoints are those under 119.1 ps of slack. The last figure is the worst
+slack of the stage at 714.2 ps on release 2.0's layout (route-7), with the flow's extraction.
 
-=========================== ========= ========== ==================================================
-Stage                       Endpoints Slack at   Change for 714.2 ps
-                                      833.3 ps
-=========================== ========= ========== ==================================================
-UPD write data to the tag   785       78.8 ps    the requester's migratory bit and THRESHOLD are
-and sharer SRAMs                                 registers of the op at UPD (see Clocks, resets and
-                                                 modes), and hold delay leaves the write-data pins
-CMP and victim buffer       210       60.0 ps    the entry state no longer waits for the fill
-                                                 decision
-SRAM read into the hazard   108       70.8 ps    none, the SRAM clock pins stay ahead of the
-and parity registers                             registers
-pattern read-modify-write   105       37.8 ps    as for the write data; its worst path ended in a
-loop                                             62 ps hold cell at the pattern SRAM pin
-ports                       58        74.2 ps    port budgets at their share of the cycle, port
-                                                 registers beside the pins as before
-core reset to the           48        58.8 ps    none
-registers
-clock gate enables          13        58.3 ps    the entry gate opens on the reservation, which UPD
-                                                 has from its first edge
-request fan-out             6         78.2 ps    none
-=========================== ========= ========== ==================================================
+=========================== ========= ========== ========= ==========================================
+Stage                       Endpoints Route-6 at Route-7   Change for 714.2 ps
+                                      833.3 ps   at 714.2
+                                                 ps
+=========================== ========= ========== ========= ==========================================
+UPD write data to the tag   777       78.8 ps    26.4 ps   the requester's migratory bit and
+and sharer SRAMs                                           THRESHOLD are registers of the op at UPD
+                                                           (see Clocks, resets and modes), and hold
+                                                           delay leaves the write-data pins
+CMP and victim buffer       210       60.0 ps    22.0 ps   the entry state no longer waits for the
+                                                           fill decision
+SRAM read into the hazard   108       70.8 ps    27.4 ps   none, the SRAM clock pins stay ahead of
+and parity registers                                       the registers
+pattern read-modify-write   99        37.8 ps    28.9 ps   as for the write data; its worst path
+loop                                                       ended in a 62 ps hold cell at the pattern
+                                                           SRAM pin
+ports                       58        74.2 ps    42.2 ps   port budgets at their share of the cycle,
+                                                           port registers beside the pins as before
+core reset to the           48        58.8 ps    over 80   none
+registers                                        ps
+clock gate enables          13        58.3 ps    55.1 ps   the entry gate opens on the reservation,
+                                                           which UPD has from its first edge
+request fan-out to the      10        78.2 ps    63.8 ps   none
+banks
+SRAM enables and address    10        85.1 ps    36.3 ps   none
+=========================== ========= ========== ========= ==========================================
 
-Release 2.0's slack on each stage is given in its run record. The pattern loop stays in one cycle,
-as the requirements state. Latency stays at six cycles.
+The pattern loop stays in one cycle, as the requirements state. Latency stays at six cycles.
 
 Verification
 ------------
