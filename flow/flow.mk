@@ -114,10 +114,16 @@ picture: $(FLOW_DIR)/place.png
 LAYOUT_WIDTH ?= 1600
 
 # the README's picture of the routed slice, committed with this rule as its generator
+# Wires are hidden so that the cells show, and the spare cells are highlighted, which needs the
+# viewer's selection and so its window.
+README_PICTURE_HIDDEN_LAYERS := $(foreach level,1 2 3 4 5 6 7 8 9,M$(level) V$(level))
+
 doc/sf_slice_layout.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/6_final.def LAYOUT_IMAGE=$@ LAYOUT_HIDDEN_LAYERS="M8 M9" LAYOUT_WIDTH=640 \
-		openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/6_final.def LAYOUT_IMAGE=$(abspath $@) LAYOUT_HIDDEN_LAYERS="$(README_PICTURE_HIDDEN_LAYERS)" \
+		LAYOUT_WIDTH=640 LAYOUT_HIGHLIGHT='$(SPARE_PREFIX)*' \
+		openroad -no_init -no_splash -gui -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/readme_picture.log; exit 1; }
+	@test -s $@ || { tail -20 $(FLOW_DIR)/readme_picture.log; exit 1; }
 
 readme-picture: doc/sf_slice_layout.png
 
