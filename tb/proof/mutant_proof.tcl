@@ -9,9 +9,11 @@ set macros {fakeram7_256x256 fakeram_256x128 fakeram_256x64}
 
 # mutated bank
 # lost_reset gives the event flop its next value in reset too. results_open holds the enable of
-# the results gate at 1, as its test enable would if inverted. control inverts the reset value
-# of gnt_valid, which any reset shows, so the miter must fail on it.
-set handle [open rtl/sf_bank.sv]
+# the results gate at 1, as its test enable would if inverted, and state_open that of the victim
+# buffer's entry-state gate. control inverts the reset value of gnt_valid, which any reset
+# shows, so the miter must fail on it.
+set target [expr {$mutation eq "state_open" ? "sf_victim_buffer.sv" : "sf_bank.sv"}]
+set handle [open rtl/$target]
 set text [read $handle]
 close $handle
 switch $mutation {
@@ -26,6 +28,9 @@ switch $mutation {
   results_open {
     set count [regsub {assign result_enable = [^;]*;} $text {assign result_enable = 1'b1;} text]
   }
+  state_open {
+    set count [regsub {assign state_enable = [^;]*;} $text {assign state_enable = 1'b1;} text]
+  }
   control {
     set count [regsub -line {^(\s*gnt_valid <= )1'b0;$} $text {\11'b1;} text]
   }
@@ -36,8 +41,8 @@ switch $mutation {
 if {$count != 1} {
   error "mutation $mutation matched $count lines"
 }
-set gate_bank $work/sf_bank.sv
-set handle [open $gate_bank w]
+set gate_file $work/$target
+set handle [open $gate_file w]
 puts -nonewline $handle $text
 close $handle
 
@@ -69,7 +74,7 @@ proc load {name files} {
 load gold $rtl
 set gate_rtl {}
 foreach file $rtl {
-  if {[file tail $file] eq "sf_bank.sv"} { lappend gate_rtl $gate_bank } else { lappend gate_rtl $file }
+  if {[file tail $file] eq $target} { lappend gate_rtl $gate_file } else { lappend gate_rtl $file }
 }
 load gate $gate_rtl
 

@@ -2,12 +2,13 @@
 # Each bank with the registers and the core reset synchronizer is proved equal to the same logic
 # mutated, from a start of zeros with the core clock toggling at every step and every other input
 # free. The other banks' events are free too, so the eight proofs chain from the design to the
-# mutant in every bank. lost_reset is the pattern-parity event flop without its reset and
-# results_open the results gate held open. The control mutation must be refuted, and a proof
+# mutant in every bank. lost_reset is the pattern-parity event flop without its reset,
+# results_open the results gate held open and state_open the victim buffer's entry-state gate
+# held open. The control mutation must be refuted, and a proof
 # that ends undecided fails.
 MUTANT_PROOF_DIR = $(SIM_DIR)/mutant_proof
 MUTANT_PROOF_BANKS = 0 1 2 3 4 5 6 7
-MUTANT_PROOF_MUTATIONS = lost_reset results_open
+MUTANT_PROOF_MUTATIONS = lost_reset results_open state_open
 MUTANT_PROOF_INPUTS = $(RTL_FILES) tb/proof/mutant_proof.tcl tb/proof/sf_event_proof_top.sv \
 	tb/proof/sf_event_proof_clock.v tb/cells/ICGx1_ASAP7_75t_SL.v
 MUTANT_PROOF_COMMAND = dprove -a -F 8 -T 900
