@@ -20,7 +20,8 @@ POWER_RUNS = $(foreach load,$(POWER_LOADS),$(foreach seed,$(POWER_SEEDS),$(load)
 # the runs that the group tables, the IR run and the hand-off take
 REPORT_SEED = 1
 POWER_SCOPE = sf_slice_tb/dut
-MACRO_MW = fakeram7_256x256=6.0 fakeram_256x128=3.5 fakeram_256x64=2.0
+# each macro's power at full load for the drop, that of the 1.4 GHz grade
+MACRO_MW = fakeram7_256x256=7.0 fakeram_256x128=4.08 fakeram_256x64=2.33
 export POWER_LIBS POWER_SCOPE
 
 # flops allowed to run free
@@ -93,7 +94,9 @@ vt: $(TARGET_DEF)
 		tee -a $(REPORT_DIR)/vt.txt < $(REPORT_DIR)/vt_spares.txt; exit $$status
 
 # The run's exit is not trusted alone, the report needs both rails from its log.
-$(REPORT_DIR)/ir/ir.log: $(ACTIVITY_DIR)/workload-s$(REPORT_SEED).pins.saif $(TARGET_DB) $(IR_BUMPS) scripts/ir_scaled.tcl
+# The make file is a prerequisite too, since it holds the macros' power.
+$(REPORT_DIR)/ir/ir.log: $(ACTIVITY_DIR)/workload-s$(REPORT_SEED).pins.saif $(TARGET_DB) $(IR_BUMPS) scripts/ir_scaled.tcl \
+		scripts/targets.mk
 	@mkdir -p $(@D)
 	IR_DESIGN=$(TARGET_DB) IR_SPEF=$(TARGET_SPEF) IR_CLOCK_TREE=$(TARGET_CLOCK_TREE) IR_ACTIVITY=$< \
 	IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) IR_BUMPS=$(IR_BUMPS) IR_OUT=$(@D)/ir \
