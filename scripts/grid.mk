@@ -6,7 +6,7 @@ macro-straps: $(TARGET_DEF)
 	@mkdir -p $(REPORT_DIR)
 	python3 scripts/macro_straps.py --def $(TARGET_DEF) --lef $(TECH_LEF) $(MACRO_LEF) --report $(REPORT_DIR)/macro_straps.txt
 	python3 scripts/test_macro_straps.py --cases tests/cases/macro_straps_faults.txt --def $(TARGET_DEF) \
-		--lef $(TECH_LEF) $(MACRO_LEF) --work $(REPORT_DIR)/faults
+		--lef $(TECH_LEF) $(MACRO_LEF) --work $(REPORT_DIR)/macro_straps_faults
 
 # drop maps at the scaled load
 # $(call ir_map,RAIL,VOLTAGES,WIDTH,OUTPUTS)
