@@ -121,10 +121,10 @@ R5-4   minor    Each moved buffer's delay came off the time    As R5-1.         
                 that its gate's enable has.
 R5-5   minor    Nothing recorded the chain move.               The record of the quarter-load work gives it   power-3
                                                                as a rejected attempt with its figures.
-R5-6   serious  The testbench never takes a counter past       The changed counter unit is proved equal to    ``make released-equiv``
-                0xFFFF, so the carry into the high half and    the released one at every output and cycle,
-                its new gate are not run.                      and a copy with the carry left out of the high
-                                                               gate's enable is refuted.
+R5-6   serious  The testbench never takes a counter past       The changed counter unit is proved equal to    ``make released-equiv`` up to
+                0xFFFF, so the carry into the high half and    the released one at every output and cycle,    release 1.1 (99139b4). The
+                its new gate are not run.                      and a copy with the carry left out of the high counter lines are unchanged
+                                                               gate's enable is refuted.                      since, by reading the diff
 R5-7   minor    Every root gate added costs every load, and    The integration was measured with its clock    power-3 (route-6)
                 the tree builder pads a short branch on the    report and three seeds a load, and the root
                 root with buffers.                             gates were weighed against their savings.
