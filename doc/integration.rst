@@ -6,35 +6,31 @@ cluster's snoop filter places 16 slices and the chip 64. The interface document 
 at the ports. This document gives what the chip team needs to place, clock, power, time and test
 the block.
 
-Every figure names the run that made it. Route-6 is the final layout of release 1.1, rebuilt from
-a clean clone by ``make signoff`` (``build/flow/6_final`` with the extraction of its ECO stage), and
-signoff-5 is the whole sign-off run on it, recorded in ``runs/``. Figures marked as estimates rest on the SRAMs'
-typical-only views.
+Every figure names the run that made it. Route-7 is the final layout of release 2.0, rebuilt from a
+clean clone by ``make signoff`` (``build/flow/6_final`` with the extraction of its ECO stage), and
+signoff-8 is the whole sign-off run on it, recorded in ``runs/``. Figures marked as estimates rest
+on the SRAMs' typical-only views.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 is an ECO on route-6's routed database (the ECO layout, ``build/eco/flow/eco_final``,
-with the record eco-1), signed off in its own configuration ``sf_slice_eco1`` (signoff-7). For the
-parent nothing changes but the register map and the timing views:
+Release 2.0 is a new implementation of release 1.2's function for the chip's 1.4 GHz grade. For
+the parent:
 
-- MIG_MASK at 0x034 (RW, reset 0x0000FFFF) turns migratory prediction off for single cores, as the
-  interface document gives. ID reads 0x0000185F at eight banks, with the revision field [15:12] at
-  1, so that software can tell whether MIG_MASK exists before it writes it.
-- Ports, pins, pin order and the die and core outline are those of route-6. Sign-off's frozen
-  check compared them with route-6's final DEF and found them unchanged, and no start cell moved.
-- The clock tree keeps its cells and places, with 16 new ``clk`` sinks on one leaf of the register
-  block's gate. The latest ``clk`` sink is 295.0 ps at SS and 182.4 ps at FF, and the skew over all
-  17,066 sinks 52.5 ps at SS and 31.2 ps at FF, inside the specification's 380 ps and 60 ps. The
-  new sinks are the earliest at SS, which widens the skew by 9.0 ps against route-6.
-- signoff-7 met the port budgets below with +4.1 ps of setup slack at SS and +7.2 ps of hold slack
-  at FF. The path that holds the slack is internal, from the mask register to bank 7's tag SRAM
-  write data, and no port budget changed.
-- The hand-off package of the ECO layout is made by ``make eco-handoff`` in
-  ``build/eco/handoff/``, in the layout below, with the ECO's views, power and drop maps.
-
-The rest of this document gives route-6's figures, which the ECO layout keeps within the
-differences above.
+- ``clk`` runs at 714.2 ps at SS, and the port budgets below keep their share of the cycle. The
+  limits of 380 ps of insertion delay and 60 ps of skew, SRAM clock pins included, are unchanged.
+- Ports, pin placement, pin order and the die and core outline are release 1.2's. The floorplan
+  check compares the placed design with release 1.2's pin table on every landing.
+- The register map and ID (0x0000185F at eight banks) are release 1.2's. An op now takes the
+  configuration bundle that is current in its CMP cycle, one cycle before UPD, and the bounds that
+  the interface document gives at the ports are unchanged.
+- Latency and throughput are unchanged: a request is granted six cycles after the accepting edge
+  with no contention.
+- 125 spare-cell groups, named ``spare_g<group>_<kind>``, lie in every bank's region, the spine and
+  the register block for metal-only changes. The specification gives their cells and use.
+- The same layout meets release 1.2's constraints and budgets at 1.2 GHz (timing-1p2g), which is a
+  timing check and no sign-off of that grade.
+- Release 1.2's hand-off package is made from its own commit (983e014).
 
 Hand-off package
 ----------------
@@ -82,7 +78,7 @@ Pins
 Every signal pin is placed on the south or the west edge. None is on the north or east edge, so
 slices can abut there, and a mirrored slice carries its west pins on the east. Positions are pin
 centres in um from the lower left corner of the die, from the routed DEF of route-6, where they
-are those of release 1.0. Buses run from bit 0 at the lowest coordinate upwards, one bit per pitch.
+are those of release 1.0, and route-7's are the same. Buses run from bit 0 at the lowest coordinate upwards, one bit per pitch.
 
 ======================== ===== ===== ====== ======= ================= ===========
 Pins                     Dir   Bits  Edge   Layer   Position um       Pitch um
@@ -133,7 +129,7 @@ keep-out in the parent beyond its own outline.
 Clocks
 ------
 
-``clk`` is the core clock, 1.2 GHz (833.3 ps), entering at the south pin beside ``rst_n``. It runs
+``clk`` is the core clock, 1.4 GHz (714.2 ps), entering at the south pin beside ``rst_n``. It runs
 north in the spine and into the four channels, where each bank's pipeline and results gates start
 the bank's trees. A second level of gates, written or inferred by synthesis, lies below them, and
 every gate sits inside the insertion delay that the parent sees. The specification lists every
@@ -146,19 +142,20 @@ stop and the neighbouring slices flop these ports off a tree balanced to that fi
 =============================================== =========== =========== =======================
 Figure (``clk``)                                SS          FF          Run
 =============================================== =========== =========== =======================
-insertion delay, latest of 17,050 sinks         294.8 ps    182.3 ps    route-6, routed stage
-skew, every sink, SRAM clock pins included      43.5 ps     31.1 ps     route-6, routed stage
-port registers, earliest to latest arrival      216.6-239.0 141.0-157.8 route-6 views
+insertion delay, latest of 17,229 sinks         314.5 ps    197.1 ps    route-7, final database
+skew, every sink, SRAM clock pins included      56.3 ps     31.3 ps     route-7, final database
+port registers, earliest to latest arrival      249.9-267.6 162.2-173.5 route-7 views
                                                 ps          ps
-spread at the port registers                    22.4 ps     16.8 ps     route-6 views
-clock latency, sign-off                         254.7 ps                signoff-5
-skew, sign-off                                  41.1 ps                 signoff-5
-skew at the port registers, sign-off            23.9 ps                 signoff-5
+spread at the port registers                    17.7 ps     11.3 ps     route-7 views
+clock latency, sign-off                         259.9 ps                signoff-8
+skew, sign-off                                  49.1 ps                 signoff-8
+skew at the port registers, sign-off            8.9 ps      9.4 ps      signoff-8
 =============================================== =========== =========== =======================
 
-The port-register arrivals are late arrivals of the rising edge with the 5% derate, from the
-``port_clock`` files of the views. At TT they lie between 168.0 and 185.7 ps. The ``pclk`` port
-registers of the APB port see 79.3 to 83.7 ps at SS and 50.2 to 54.2 ps at FF. The parent balances
+The sinks include the 125 spare flops, which hang on register leaves. The port-register arrivals
+are late arrivals of the rising edge with the 5% derate, from the ``port_clock`` files of the
+views. At TT they lie between 193.7 and 204.8 ps. The ``pclk`` port registers of the APB port see
+81.1 to 85.6 ps at SS and 54.5 to 55.7 ps at FF. The parent balances
 its tree to the mean of the ``clk`` figures, since the budgets below count from that mean.
 
 Port budgets
@@ -169,31 +166,36 @@ arrival at the block's port registers, which ``at_mean_arrival`` gives, and ever
 register beside its pin. Hold budgets are 0 ps. Setup uncertainty is 25 ps and hold uncertainty
 8 ps, and hold is checked at SS and FF.
 
-=================================================== ========= ================= =================
-Ports                                               Clock     ``func`` budget   ``shift`` budget
-=================================================== ========= ================= =================
-``req_valid``, ``req_data`` in                      ``clk``   300 ps            5 ns
-``req_ready`` out                                   ``clk``   300 ps            5 ns
-``gnt_valid``, ``gnt_data`` out                     ``clk``   330 ps            5 ns
-``snp_*`` out                                       ``clk``   420 ps            5 ns
-``snp_ready``, ``srsp_valid``, ``srsp_data`` in     ``clk``   420 ps            5 ns
-``apb_*`` in and out                                ``pclk``  4.5 ns            5 ns
-``scan_in`` in, ``scan_out[14:0]`` out              ``clk``   416 ps            5 ns
-``scan_out[15]`` out                                ``pclk``  5 ns              5 ns
-``scan_en`` in                                      ``clk``   held at 0         5 ns
-``rst_n``                                           ``clk``   833.3 ps, max     held at 1
-                                                              delay
-``presetn``                                         ``pclk``  10 ns, max delay  held at 1
-=================================================== ========= ================= =================
+=================================================== ========= ================= ================= ===========
+Ports                                               Clock     ``func`` budget   ``func`` budget,  ``shift``
+                                                              at 1.4 GHz        1.2 GHz grade     budget
+=================================================== ========= ================= ================= ===========
+``req_valid``, ``req_data`` in                      ``clk``   258 ps            300 ps            5 ns
+``req_ready`` out                                   ``clk``   258 ps            300 ps            5 ns
+``gnt_valid``, ``gnt_data`` out                     ``clk``   283 ps            330 ps            5 ns
+``snp_*`` out                                       ``clk``   360 ps            420 ps            5 ns
+``snp_ready``, ``srsp_valid``, ``srsp_data`` in     ``clk``   360 ps            420 ps            5 ns
+``apb_*`` in and out                                ``pclk``  4.5 ns            4.5 ns            5 ns
+``scan_in`` in, ``scan_out[14:0]`` out              ``clk``   357 ps            416 ps            5 ns
+``scan_out[15]`` out                                ``pclk``  5 ns              5 ns              5 ns
+``scan_en`` in                                      ``clk``   held at 0         held at 0         5 ns
+``rst_n``                                           ``clk``   714.2 ps, max     833.3 ps, max     held at 1
+                                                              delay             delay
+``presetn``                                         ``pclk``  10 ns, max delay  10 ns, max delay  held at 1
+=================================================== ========= ================= ================= ===========
 
 The scan ports are idle in ``func`` and carry half the core cycle there. ``scan_out[15]`` counts from
 ``pclk`` in ``func``, because its chain ends on APB-side flops behind the lockup latch. ``req_ready``
 also falls through the asynchronous clear of the reset synchronizer in the cycle in which ``rst_n``
 falls, so the mesh stop must treat that falling edge as asynchronous. In ``shift`` both clocks run
-at 10 ns with one phase and are timed together.
+at 10 ns with one phase and are timed together. The 1.4 GHz budgets are in
+``constraints/sf_slice_1p4g_func.sdc`` and those of the 1.2 GHz grade in
+``constraints/sf_slice_func.sdc``.
 
-The sign-off run signoff-5 met these budgets with +46.6 ps of setup slack at SS and +199.4 ps at
-FF in ``func``, and +20.3 ps of hold slack at SS and +5.8 ps at FF over both modes.
+The sign-off run signoff-8 met the 1.4 GHz budgets with +29.1 ps of setup slack at SS and
++163.7 ps at FF in ``func``, and +23.3 ps of hold slack at SS and +8.5 ps at FF over both modes.
+The sign-off command's timing checks with the 1.2 GHz budgets on the same layout (timing-1p2g)
+gave +104.5 ps of setup slack at SS and +222.8 ps at FF in ``func``, with the same hold slack.
 
 Resets
 ------
@@ -226,15 +228,15 @@ Scan
 ----
 
 The block has 16 chains from ``scan_in[k]`` to ``scan_out[k]``, stitched in clock-tree order on the
-placed design of route-6 (``build/flow/3_scan.chains``). Every flop except the 18 synchronizer
-stages is on a chain, 17,106 in all.
+placed design of route-7 (``build/flow/3_scan.chains``). Every flop except the 18 synchronizer
+stages and the 125 spare flops is on a chain, 17,194 in all.
 
 =========== ====================================== ================== =====================
 Chains      Flops                                  Clock              Shift cycles to load
 =========== ====================================== ================== =====================
-0 and 1     1,070 each                             ``clk``            1,070
-2 to 14     1,069 each                             ``clk``            1,069
-15          980, then the lockup latch, then 89    ``clk``, ``pclk``  1,069
+0 to 9      1,075 each                             ``clk``            1,075
+10 to 14    1,074 each                             ``clk``            1,074
+15          953, then the lockup latch, then 121   ``clk``, ``pclk``  1,074
 =========== ====================================== ================== =====================
 
 The lockup latch ``scan_lockup_15`` (``DLLx1_ASAP7_75t_L``) is clocked by the last ``clk`` leaf of
@@ -246,28 +248,28 @@ the chain file records each flop's position for the pattern tools.
 Power
 -----
 
-The figures are from the testbench's three loads on the layout netlist of route-6, at the typical
-corner on the extracted wires. Each load's activity covers a window of 3,000 core cycles and starts
-from a seeded two-state random state, so that no net is unknown. Each load runs with seeds 1 to 3,
-and the table gives the worst seed; the seeds differ by 2 uW at most. The quarter-load run
-accepts one request every four cycles (run power-4). The hand-off package gives each load's power
-by group, for seed 1, with its activity file and window, and the ratios of every seed.
+The figures are from the testbench's three loads on the layout netlist of route-7, at 714.2 ps and
+the typical corner on the extracted wires. Each load's activity covers a window of 3,000 core
+cycles and starts from a seeded two-state random state, so that no net is unknown. Each load runs
+with seeds 1 to 3, and the table gives the worst seed; the seeds differ by 1 uW at most. The
+quarter-load run accepts one request every four cycles. The hand-off package gives each load's
+power by group, for seed 1, with its activity file and window, and the ratios of every seed.
 
 =========== ===================== ================= ============== =========== ====================
 Load        Window ns             Standard cells mW SRAMs mW       Ratio to    Clock tree share of
                                                     (estimate)     full load   standard cells
 =========== ===================== ================= ============== =========== ====================
-full load   620.3 to 3122.3       10.752            38.063         1.000       35.9%
-quarter     620.3 to 3122.3       3.204             11.598         0.298       44.2%
-idle        136.6 to 2638.6       0.694             3.094          0.065       70.5%
+full load   548.2 to 2690.2       12.772            43.940         1.000       37.1%
+quarter     548.2 to 2690.2       3.825             13.029         0.299       46.2%
+idle        134.1 to 2276.1       0.854             3.094          0.067       76.3%
 =========== ===================== ================= ============== =========== ====================
 
 The ratios are standard-cell power over full load, against the specification's 40% for quarter load
 and 15% for idle. In idle every gate is closed and no SRAM is enabled, so the clock root and
-trunk (0.368 mW) and leakage are most of what is left. The SRAM figures are the fakeram views'
-typical Liberty power. For the drop analysis the customer's figures replace them: 6 mW per tag,
-3.5 mW per sharer and 2 mW per pattern SRAM at full load, 92 mW for the 24 macros. Signoff-5
-measured 92.7 mW at full load at TT, 84.5 mW of it in the macros.
+trunk (0.522 mW) and leakage are most of what is left. The SRAM figures are the fakeram views'
+typical Liberty power. For the drop analysis the grade's figures replace them: 7.0 mW per tag,
+4.08 mW per sharer and 2.33 mW per pattern SRAM at full load, 107.3 mW for the 24 macros.
+Signoff-8 measured 116.5 mW at full load at TT, 107.3 mW of it in the macros.
 
 Power grid and drop
 -------------------
@@ -293,22 +295,22 @@ root and the port logic in the south strip. The parent must keep its bumps at th
 =============================================== ============= ============= ================
 Static drop at 1.25 times full load (of 0.7 V)  VDD           VSS           Run
 =============================================== ============= ============= ================
-worst                                           6.70 mV       8.49 mV       route-6
-worst, share of the supply                      0.96%         1.21%         route-6
-average                                         1.70 mV       1.94 mV       route-6
+worst                                           7.66 mV       9.92 mV       route-7
+worst, share of the supply                      1.09%         1.42%         route-7
+average                                         1.98 mV       2.31 mV       route-7
 =============================================== ============= ============= ================
 
-At 1.25 times full load the cells draw 13.440 mW and the macros 115.0 mW. The worst VDD point lies
-at a leaf buffer of the clock in the spine at (164.9, 91.0) um, 12.9 um from the nearest feed
-point, and the worst VSS point on the tag SRAM of bank 1 at (19.8, 140.8) um, 31.2 um from the
-nearest feed point beside the west edge. The maps in the package show both rails. Sign-off
-measured 0.90% (6.31 mV) at full load against 2.4% (signoff-5).
+At 1.25 times full load the cells draw 15.965 mW and the macros 134.1 mW, at the 1.4 GHz grade's
+figures. The worst VDD point lies at a leaf buffer of the clock in the spine at (164.1, 22.4) um,
+11.0 um from the nearest feed point, and the worst VSS point on the tag SRAM of bank 1 at
+(19.8, 140.8) um, 31.2 um from the nearest feed point beside the west edge. The maps in the
+package show both rails. Sign-off measured 1.15% (8.02 mV, VSS) at full load against 2.4% (signoff-8).
 
 The specification's limit is 3% per rail at 1.25 times full load, from the bumps to the cells, which
 is 2.4% at full load. The block's figures take the bump points as ideal sources, so a parent grid
 between the package and these points adds its own drop. Because the drops add, the parent's share is
-what the block leaves, 2.04% (14.3 mV) on VDD and 1.79% (12.5 mV) on VSS at 1.25 times full load
-on route-6.
+what the block leaves, 1.91% (13.3 mV) on VDD and 1.58% (11.1 mV) on VSS at 1.25 times full load
+on route-7.
 
 SRAM views
 ----------
@@ -326,3 +328,7 @@ Known limits and open items
 * The equivalence proof from the RTL to the layout netlist goes through the synthesized netlist,
   because the direct proof does not finish.
 * The pipeline model checks one way, since the two-way model runs past five minutes.
+* The skew of 56.3 ps at SS on route-7 leaves 3.7 ps to the specification's 60 ps, against 16.5 ps
+  on route-6.
+* Release 2.0's figures at 1.2 GHz are timing checks of the same layout, not a sign-off of that
+  grade.

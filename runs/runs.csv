@@ -33,3 +33,12 @@ signoff-6,route-6 rebuilt from an empty build for release 1.2,sign-off of route-
 eco-1,route-6 with the patched synthesis (70797 cells),ECO layout of release 1.2 (final database),+5.1,0,+7.5 (FF),0,0,52748,eco-1.rst
 signoff-7,eco-1,sign-off of the ECO layout in sf_slice_eco1 (SIGNOFF PASS),+4.1,0,+7.2 (FF),0,0,52748,signoff-7.rst
 release-3,eco-1 at 1eb094e,release run of sf_slice_eco1 (SIGNOFF PASS) and hand-off package,+4.1,0,+7.2 (FF),0,0,52748,release-3.rst
+t0,release 1.2's RTL at 714.2 ps (71797 cells),placement,-99.7 (ideal clocks),-98580,,,,,speed-1.rst
+t1,permission taken at CMP,placement,-78.7 (ideal clocks),-326,,,,,speed-1.rst
+t2,bundle taken at CMP,clock tree,+1.5,0,+5.2 (FF),,,,speed-1.rst
+t3,victim buffer state off the fill (72447 cells),detailed route,+12.3,0,+7.9 (FF),,0,,speed-1.rst
+t4,SRAM hold on short branches,ECO round,+14.6,0,+9.4 (FF),,0,53125,speed-1.rst
+rc1,release candidate at 85e66ed,ECO round; sign-off slack only (hold -0.26 ps FF),+29.1 (sign-off),0,-0.3 (FF sign-off),,0,,speed-1.rst
+e2,rc1's routed database with the ECO round's hold on extracted wires,ECO round; sign-off slack only,+29.1 (sign-off),0,+8.5 (FF sign-off),,0,,speed-1.rst
+route-7,release 2.0 (72447 cells),final database,+22.0,0,+8.6 (FF),,0,53111,route-7.rst
+signoff-8,route-7,whole sign-off of sf_slice_1p4g (SIGNOFF PASS),+29.1,0,+8.5 (FF),,0,53111,signoff-8.rst

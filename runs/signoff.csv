@@ -20,6 +20,27 @@ sf_slice,setup_slack_ns,0.046585
 sf_slice,synth_cells,70299
 sf_slice,timed_endpoints,94325
 sf_slice,wire_length_um,816446
+sf_slice_1p4g,bench_cycles,5042
+sf_slice_1p4g,bench_grant_latency_cycles,6
+sf_slice_1p4g,bench_idle_output_toggles,0
+sf_slice_1p4g,bench_quarter_accept_per_cycle,0.25
+sf_slice_1p4g,bench_ready_recovery_ns,29.1
+sf_slice_1p4g,bench_throughput_per_cycle,0.9943
+sf_slice_1p4g,bench_window_end_ns,2690.2
+sf_slice_1p4g,bench_window_start_ns,548.2
+sf_slice_1p4g,cell_area_um2,13647.7
+sf_slice_1p4g,core_area_um2,82631.9
+sf_slice_1p4g,die_area_um2,83913.4
+sf_slice_1p4g,excepted_endpoints,142
+sf_slice_1p4g,exceptions,10
+sf_slice_1p4g,hold_slack_ns,0.008547
+sf_slice_1p4g,max_delays_ns,10.7142
+sf_slice_1p4g,period_ns,0.7142
+sf_slice_1p4g,power_mw,116.532
+sf_slice_1p4g,setup_slack_ns,0.029136
+sf_slice_1p4g,synth_cells,72447
+sf_slice_1p4g,timed_endpoints,94765
+sf_slice_1p4g,wire_length_um,840864
 sf_slice_eco1,bench_cycles,4832
 sf_slice_eco1,bench_grant_latency_cycles,6
 sf_slice_eco1,bench_idle_output_toggles,0

@@ -116,9 +116,13 @@ hold at FF, sign-off's slack check             -0.26 ps     +8.5 ps
 e2 put 34 delay cells on short branches and the round's repair 915 hold cells more, and
 rerouted 1,846 nets with no router violation.
 
-Not run
--------
+Sign-off on the trials
+----------------------
 
-The trials ran no sign-off check. h1 and h2 stopped after the tree. Setup and hold above are the
-flow's own reports, with the placer's wire estimate before routing and the flow's extraction
-after it.
+t4's final layout went through the sign-off command's whole run with an earlier configuration.
+Every check passed but two: structure, whose list of unread APB write-data bits was still release
+1.1's (since corrected to bits 16 to 31), and record, which had no row for ``sf_slice_1p4g`` yet.
+Its slack check gave +22.1 ps of setup at SS on ``clk``. rc1 and e2 ran the slack check alone,
+with the results above. The other trials ran no sign-off check, and h1 and h2 stopped after the
+tree. Setup and hold in the first table are the flow's own reports, with the placer's wire
+estimate before routing and the flow's extraction after it.
