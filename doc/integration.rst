@@ -30,7 +30,8 @@ the parent:
   the register block for metal-only changes. The specification gives their cells and use.
 - The same layout meets release 1.2's constraints and budgets at 1.2 GHz (timing-1p2g), which is a
   timing check and no sign-off of that grade.
-- Release 1.2's hand-off package is made from its own commit (983e014).
+- Release 2.0's hand-off package was made by ``make handoff`` from the clean tree of commit fc153da
+  (release-4). Release 1.2's is made from its own commit (983e014).
 
 Hand-off package
 ----------------

@@ -8,7 +8,7 @@ ways, each with a tag, a sharer and a pattern SRAM (24 macros placed flat), and 
 for a 1.4 GHz core clock (714.2 ps) at SS, 0.63 V, 100 C, with its APB registers on a 100 MHz
 clock. The same layout serves the chip's 1.2 GHz grade.
 
-Release 2.0 is a new implementation for the 1.4 GHz grade. It holds release 1.2's function in the
+Release 2.0 (commit fc153da) is a new implementation for the 1.4 GHz grade. It holds release 1.2's function in the
 RTL, with MIG_MASK at 0x034 and ID 0x0000185F, and keeps release 1.2's outline, ports, pin placement
 and pin order, so the block drops into the chip's floorplan unchanged. Two paths were retimed for
 the faster clock (the migratory permission and the victim buffer's entry state), hold delay was
@@ -48,14 +48,18 @@ seeds of the simulator's two-state random start.
 | Scan chains | 16, balanced within one flop, shift passes | 16 chains of 1,072 or 1,073 flops; shift passes | 16 chains of 1,074 or 1,075 flops; shift passes | | `make scan-shift`, `make signoff` |
 | Pattern read-modify-write with the forward | one cycle | met | met: the loop meets setup at SS | | signoff-8 |
 | Die outline, the specification's goal | 83,914 um2 or less | 83,913.4 um2 | 83,913.4 um2, pins and order those of release 1.2 | | signoff-8, `make check-floorplan` |
-| Router violations and DRC markers | none | 0 and 0 | 0 and 0 | | signoff-8 |
+| Router violations and DRC markers | none | 0 and 0 | 0 and 0 | | signoff-8, release-4 |
 | Spare cells, about 1% of standard-cell area, within about 40 um of all logic | as stated | none | 125 groups, 1.14%, 38.2 um | | `make spare-cells` |
 
 ## Status
 
 Release 2.0 is signed off at 1.4 GHz. Route-7, built from an empty build folder, gave SIGNOFF PASS
-in the sign-off command's whole run with the record (signoff-8). The same layout meets release
-1.2's constraints and budgets at 1.2 GHz in the sign-off command's timing checks (timing-1p2g).
+in the sign-off command's whole run with the record (signoff-8), and the release run at fc153da
+passed with nothing pending and the record compared (release-4). `make handoff` made the hand-off
+package from the same clean commit. The build began as a clean clone of 4ac265c and was brought
+to fc153da in the same folder, through commits that rebuilt no layout stage, as release-4 records.
+The same layout meets release 1.2's constraints and budgets at 1.2 GHz in the sign-off command's
+timing checks (timing-1p2g).
 
 Release 1.2's layout, timed at 714.2 ps, missed on 1,333 endpoints, and three changes closed it,
 all recorded in `runs/speed-1.rst`. The migratory permission MIG_EN AND MIG_MASK[c] is taken at
@@ -70,9 +74,10 @@ Open, none of them a failed check of the sign-off command:
 
 - The skew at SS is 56.3 ps against the specification's 60 ps, with the SRAM clock pins and the
   spare flops counted; route-6 had 43.5 ps.
-- Two mutants of the sign-off command's draw survived signoff-8: the test enable of bank 5's
-  results gate inverted (13) and bank 1's entry-state gate held open (109). Both leave a clock gate
-  open and change no output, which `make mutant-proof` proves for every bank.
+- Mutants of the sign-off command's draw survived signoff-8 (13 and 109) and the release run (13,
+  101 and 109): a results gate's test enable inverted or its enable held at 1, and an entry-state
+  gate held open. Each leaves a clock gate open and changes no output, which `make mutant-proof`
+  proves for every bank.
 - The SRAM views are typical only, so slack into and out of the SRAMs, power and IR drop are
   estimates.
 - The direct equivalence proof from the RTL to a layout netlist does not finish; the layout
