@@ -87,6 +87,56 @@ $(REPORT_DIR)/sram_enables.txt: $(SRAM_ENABLE_DIR)/cases.pass $(foreach run,$(SR
 .PHONY: sram-enables
 sram-enables: $(REPORT_DIR)/sram_enables.txt
 
+# victim buffer fill rule
+# The checker reaches inside the design, so sign-off's bench leaves it out and the simulator binds
+# it into the runs that fill the victim buffer. A run passes only if its checkers counted a fill.
+FILL_RULE_DIR = $(SIM_DIR)/fill_rule
+FILL_RULE_CHECKER = tb/checkers/sf_victim_buffer_rules.sv
+FILL_RULE_RUNS = workload replay migratory backpressure random
+FILL_RULE_FILLS = ^victim buffer rules .*: [1-9][0-9]* fills$$
+
+# seed 3, as in the bench's list
+$(FILL_RULE_DIR)/random/sim.pass: override SIM_SEED = 3
+
+$(FILL_RULE_DIR)/%/sim.pass: $(SIM_RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(FILL_RULE_CHECKER)
+	$(call sim_run,$(@D),sf_slice_tb,$(SIM_RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(FILL_RULE_CHECKER),+test=$* $(BENCH_PERIOD),BENCH PASS)
+	@grep '$(FILL_RULE_FILLS)' $(@D)/sim.log >> $@ || { rm -f $@; echo "no fill checked in $(@D)/sim.log"; exit 1; }
+
+# The mutant runs come after the clean runs, so that only a checker seen to pass is judged
+# on the mutant. A run that fails without the checker's message does not count.
+FILL_RULE_MUTANT_DIR = $(SIM_DIR)/fill_rule_mutant
+FILL_RULE_PATCH = tests/cases/fault_fill_unreserved.patch
+FILL_RULE_MUTANT_RUNS = replay migratory
+FILL_RULE_MUTANT_RTL = $(addprefix $(FILL_RULE_MUTANT_DIR)/,$(RTL_FILES))
+FILL_RULE_MESSAGE = sf_victim_buffer_rules\.sv:[0-9]*: victim buffer \(fill\|settle\) of entry
+
+$(FILL_RULE_MUTANT_DIR)/rtl.stamp: $(RTL_FILES) $(FILL_RULE_PATCH)
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(@D) < $(FILL_RULE_PATCH)
+	touch $@
+
+$(FILL_RULE_MUTANT_DIR)/%/caught.txt: $(FILL_RULE_MUTANT_DIR)/rtl.stamp $(SIM_MODELS) $(BENCH_FILES) $(FILL_RULE_CHECKER) \
+		$(foreach run,$(FILL_RULE_RUNS),$(FILL_RULE_DIR)/$(run)/sim.pass)
+	@mkdir -p $(@D)
+	printf '%s\n' $(FILL_RULE_MUTANT_RTL) $(SIM_MODELS) $(BENCH_FILES) $(FILL_RULE_CHECKER) > $(@D)/files.f
+	rm -f $@
+	status=0; $(SIM_RUN) -f $(@D)/files.f --top sf_slice_tb --seed $(SIM_SEED) --threads $(THREADS) -nospecify \
+		+seed=$(SIM_SEED) +test=$* $(BENCH_PERIOD) > $(@D)/sim.log 2>&1 || status=$$?; \
+	echo "exit $$status" > $(@D)/status.txt; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(@D)/sim.log; then \
+		tail -30 $(@D)/sim.log; echo "the mutant passed $*"; exit 1; \
+	fi
+	@grep '$(FILL_RULE_MESSAGE)' $(@D)/sim.log > $@.new \
+		|| { tail -30 $(@D)/sim.log; echo "no fill rule failure in $(@D)/sim.log"; exit 1; }
+	mv $@.new $@
+	head -1 $@
+
+.PHONY: fill-rule fill-rule-mutant
+fill-rule: $(foreach run,$(FILL_RULE_RUNS),$(FILL_RULE_DIR)/$(run)/sim.pass)
+fill-rule-mutant: $(foreach run,$(FILL_RULE_MUTANT_RUNS),$(FILL_RULE_MUTANT_DIR)/$(run)/caught.txt)
+
 # The quarter run must fail at the spacing of 3 that it had before, which accepts a request every
 # three cycles. The simulator exits 0 after a bench failure, so only the log is judged.
 QUARTER_REFUSAL_DIR = $(SIM_DIR)/quarter_spacing
