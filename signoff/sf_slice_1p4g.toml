@@ -97,3 +97,7 @@ reason = "the APB slave starts a transfer on psel alone and answers in the acces
 what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register holds more than the sixteen low bits of a write (MIG_MASK; CTRL, THRESHOLD and the W1C bit of STATUS hold fewer), so the upper write-data bits are ignored"
+
+[[fault]]
+patch = "tests/cases/fault_fill_unreserved.patch"
+fails = "bench"
