@@ -10,6 +10,9 @@ include scripts/handoff.mk
 include tools/equiv.mk
 include tools/released_equiv.mk
 include tools/sim.mk
+include eco/patch.mk
+include tools/eco.mk
+include eco/eco.mk
 include tb/proof/proof.mk
 include models/model.mk
 
@@ -17,18 +20,47 @@ SIGNOFF_CONFIG = signoff/sf_slice_1p4g.toml
 SLOW_GRADE_CONFIG = signoff/sf_slice.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci ci-steps signoff-function route-gate signoff-early signoff clean
+.PHONY: all ci ci-steps signoff-function eco-signoff-function route-gate signoff-early signoff clean
 
 all: place picture
 
 # checks run at every landing
-CI_STEPS = signoff-function route-gate equiv-synth equiv-5_route released-equiv check-floorplan spare-cells macro-straps signoff-early reset-x \
-	scan-shift sram-enables quarter-refusal
+# They run in three lanes side by side, each a list of steps in order, so that no two lanes build
+# the same file: the patched copy comes first, and the ECO layout's equivalence last, once the
+# layout and the patched synthesis exist.
+CI_FIRST = eco-source
+CI_LANE_1 = signoff-function eco-signoff-function
+CI_LANE_2 = route-gate equiv-synth equiv-5_route check-floorplan spare-cells macro-straps reset-x scan-shift sram-enables \
+	quarter-refusal fill-rule fill-rule-mutant eco-route-gate eco-check-floorplan eco-spare-cells signoff-early
+CI_LANE_3 = eco-equiv-synth released-equiv
+CI_LAST = eco-equiv
+CI_STEPS = $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LAST)
 
-ci: $(CI_STEPS)
+# each step's verdict and time, and a failed step does not stop the lane
+define ci_lane
+	@failed=0; for step in $(1); do \
+		echo "=== $$step"; start=$$(date +%s); \
+		if $(MAKE) $$step; then echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
+		else echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; failed=$$((failed + 1)); fi; \
+	done; [ $$failed -eq 0 ]
+endef
+
+.PHONY: ci-first ci-lane-1 ci-lane-2 ci-lane-3 ci-last
+ci-first:
+	$(call ci_lane,$(CI_FIRST))
+ci-lane-1 ci-lane-2 ci-lane-3: ci-lane-%: ci-first
+	$(call ci_lane,$(CI_LANE_$*))
+ci-last: ci-lane-2 ci-lane-3
+	$(call ci_lane,$(CI_LAST))
+
+ci:
+	$(MAKE) -j 3 --output-sync=target -k ci-lane-1 ci-lane-2 ci-lane-3 ci-last
 
 ci-steps:
 	@echo $(CI_STEPS)
+
+eco-signoff-function: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/eco2_function
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function

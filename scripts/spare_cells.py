@@ -191,7 +191,15 @@ def check(args):
     untied = []
     clock_pins = 0
     unclocked = []
-    for name in sorted(spares):
+    used = set(args.used or [])
+    undeclared = sorted(used - spares)
+    unused = []
+    for name in sorted(used & spares):
+        master = components[name][0]
+        outputs = [pin for pin, (direction, use) in masters[master]["pins"].items() if direction == "OUTPUT"]
+        if not any(net_of.get((name, pin)) for pin in outputs):
+            unused.append(name)
+    for name in sorted(spares - used):
         master = components[name][0]
         for pin, (direction, use) in masters[master]["pins"].items():
             net = net_of.get((name, pin))
@@ -214,6 +222,11 @@ def check(args):
     report("inputs tied", not untied,
            f"{tie_count - len(untied)} of {tie_count} spare inputs on a tie net" +
            (f", not {', '.join(untied[:3])}" if untied else ""))
+    if used:
+        report("used as declared", not unused and not undeclared,
+               f"{len(used) - len(unused) - len(undeclared)} of {len(used)} spares that a change uses drive a net"
+               + (f", not {', '.join(unused[:3])}" if unused else "")
+               + (f", no such spare {', '.join(undeclared[:3])}" if undeclared else ""))
     report("flop clocks", not unclocked,
            f"{clock_pins - len(unclocked)} of {clock_pins} spare clock pins on a clock net" +
            (f", not {', '.join(unclocked[:3])}" if unclocked else ""))
@@ -239,8 +252,40 @@ def check(args):
            f"farthest standard cell {name} lies {distance:.1f} um (Manhattan) from group {labels[index]}, "
            f"limit {args.max_distance:g} um")
 
+    # groups left to each region
+    # A cell's region is its unit, and a group serves the regions of the cells within reach of it.
+    if used:
+        used_groups = sorted({int(name_pattern.match(name).group(1)) for name in used & spares})
+        print("used groups  " + ", ".join(
+            f"g{group} (" + ", ".join(name for name, _, _ in groups[group] if name in used) + ")"
+            for group in used_groups))
+        free_index = [index for index, label in enumerate(labels) if int(label[1:]) not in used_groups]
+        reach = defaultdict(set)
+        free_reach = defaultdict(set)
+        for number, (x, y) in enumerate(points):
+            region = region_of(point_names[number])
+            for index, (centre_x, centre_y) in enumerate(centres):
+                if abs(x - centre_x) + abs(y - centre_y) <= args.max_distance:
+                    reach[region].add(index)
+                    if index in free_index:
+                        free_reach[region].add(index)
+        for region in sorted(reach):
+            print(f"region       {region:8s} {len(free_reach[region])} untouched groups in reach, "
+                  f"{len(reach[region])} in all")
+
     print("spare cells: " + ("FAIL, " + ", ".join(failures) if failures else "PASS"))
     return 1 if failures else 0
+
+
+def region_of(name):
+    match = re.match(r"^g_bank\[(\d+)\]", name)
+    if match:
+        return f"bank{match.group(1)}"
+    if re.match(r"^u_(intake|grant_out|snoop_out|snoop_track)\.", name):
+        return "spine"
+    if name.startswith("u_csr."):
+        return "csr"
+    return "other"
 
 
 # faults
@@ -289,8 +334,12 @@ def run_faults(args):
         limit = args.max_distance
         with tempfile.TemporaryDirectory(dir=args.work) as folder:
             path = os.path.join(folder, "spare.def")
+            declared = list(args.used or [])
             if fault.startswith("limit "):
                 limit = float(fault.split()[1])
+                edited = text
+            elif fault.startswith("declare "):
+                declared.append(fault.split()[1])
                 edited = text
             else:
                 edited = edit_def(text, fault)
@@ -298,7 +347,8 @@ def run_faults(args):
                 handle.write(edited)
             result = subprocess.run(
                 [sys.executable, os.path.abspath(__file__), "--def", path, "--lef", *args.lef,
-                 "--prefix", args.prefix, "--group", *args.group, "--max-distance", str(limit)],
+                 "--prefix", args.prefix, "--group", *args.group, "--max-distance", str(limit)]
+                + (["--used", *declared] if declared else []),
                 capture_output=True, text=True)
         failed = [line[5:].split(":")[0] for line in result.stdout.splitlines() if line.startswith("FAIL ")]
         caught = result.returncode == 1 and expected in failed
@@ -320,6 +370,7 @@ def main():
     parser.add_argument("--group", nargs="+", required=True, help="KIND:MASTER of each cell of a group")
     parser.add_argument("--max-distance", type=float, required=True,
                         help="farthest a standard cell may lie from a group, in um")
+    parser.add_argument("--used", nargs="+", help="spare cells that a change has put to use")
     parser.add_argument("--faults", help="cases to put into copies of the design, each of which must fail")
     parser.add_argument("--work", help="folder for the copies")
     args = parser.parse_args()

@@ -7,11 +7,12 @@ related_clocks = [["clk", "pclk"]]
 
 [vars]
 flow = "build/flow"
+final = "6_final"
 
 [files]
 synth = "build/synth/sf_slice.synth.v"
-def = "$flow/6_final.def"
-gds = "$flow/6_final.gds"
+def = "$flow/$final.def"
+gds = "$flow/$final.gds"
 
 # scan ports are idle in func, and are timed at half the core cycle so that no endpoint is left
 # unconstrained there; the last chain's output counts from pclk at half the APB cycle
