@@ -51,3 +51,25 @@ $(ECO_EQUIV_DIR)/eco_final/equiv.pass: $(ECO_EQUIV_DIR)/netlists/eco_final.v $(E
 .PHONY: eco-equiv-synth eco-equiv
 eco-equiv-synth: $(ECO_EQUIV_DIR)/synth/equiv.pass
 eco-equiv: $(ECO_EQUIV_DIR)/eco_final/equiv.pass
+
+# surplus answer in the cycle right after the last one due
+# The patched testbench plays the case alone on the patched RTL. The interface has the answer
+# dropped and counted in CNT_DROPPED, which release 2.0's RTL, and so release 2.1's, does not do,
+# so this run fails and stands as a listed miss outside CI. The simulator exits 0 after a bench
+# failure, so only the log is judged.
+SURPLUS_COUNT_DIR = $(ECO_DIR)/sim/surplus_count
+SURPLUS_COUNT_CASE = tests/cases/dirty_shared_surplus_next.hex
+
+$(SURPLUS_COUNT_DIR)/sim.pass: $(ECO_DESIGN) $(SIM_MODELS)
+	@mkdir -p $(@D)
+	printf '%s\n' $(ECO_RTL_FILES) $(SIM_MODELS) $(ECO_BENCH_FILES) > $(@D)/files.f
+	rm -f $@
+	$(SIM_RUN) -f $(@D)/files.f --top sf_slice_tb --seed $(SIM_SEED) --threads $(THREADS) -nospecify \
+		+seed=$(SIM_SEED) +test=replay +case=$(SURPLUS_COUNT_CASE) $(BENCH_PERIOD) > $(@D)/sim.log 2>&1 \
+		|| { tail -30 $(@D)/sim.log; exit 1; }
+	@if grep '^BENCH FAIL' $(@D)/sim.log; then echo "surplus count: the case fails, a listed miss"; exit 1; fi
+	@grep -q '^BENCH PASS$$' $(@D)/sim.log || { tail -30 $(@D)/sim.log; echo "no BENCH PASS in $(@D)/sim.log"; exit 1; }
+	grep -h '^BENCH PASS$$' $(@D)/sim.log > $@
+
+.PHONY: surplus-count
+surplus-count: $(SURPLUS_COUNT_DIR)/sim.pass
