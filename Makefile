@@ -94,12 +94,15 @@ final-clock: $(FLOW_DIR)/6_final_clock.rpt
 .PHONY: final-checks
 final-checks: $(FINAL_CHECKS)
 
-# the whole sign-off, after the project's own scripts on the same layout; SIGNOFF_FLAGS takes
-# --record or --release
+# the whole sign-off of both final layouts, after the project's own scripts on each; SIGNOFF_FLAGS
+# takes --record or --release
 SIGNOFF_FLAGS ?=
 
-signoff: final
+# The ECO layout of release 2.1 is judged first, since route-7 under it was signed off as release 2.0.
+signoff: final eco-layout
 	$(MAKE) $(FINAL_LAYOUT) final-checks
+	$(MAKE) eco-final-checks
+	$(MAKE) eco-signoff
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS)
 
 # the same layout against the 1.2 GHz grade's constraints and budgets, timing checks only
