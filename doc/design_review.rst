@@ -10,11 +10,13 @@ that was built), and the gates added for release 1.1 once more (R5), before they
 Release 1.2's change plan, with a provisional RTL patch, was reviewed once (R6) before the patch was
 made final. The two timing changes of the 1.4 GHz grade, which take the configuration bundle into an
 op at CMP and the victim buffer's entry state off the fill decision, were reviewed once (R7) after
-they were committed. The fixes are part of the specification and the interface. Runs are those of
-the testbench top ``sf_slice_tb`` (``+test=NAME``) or are recorded in ``runs/``. Release 1.2's
-tests, named ``test patch: NAME`` below, are parts of the patched bench's ``migratory`` run, which
-the sign-off command runs, and each can also be started alone as ``+test=NAME``. Model runs are
-``make model`` and ``make model-faults``.
+they were committed. Release 2.1's function change, DirtyShared counted as Dirty and ID revision 2,
+and its metal-only netlist change were reviewed once (R8) with the patched testbench. The fixes are
+part of the specification and the interface. Runs are those of the testbench top ``sf_slice_tb``
+(``+test=NAME``) or are recorded in ``runs/``. Release 1.2's tests, named ``test patch: NAME``
+below, are parts of the patched bench's ``migratory`` run, which the sign-off command runs, and each
+can also be started alone as ``+test=NAME``. Model runs are ``make model`` and ``make
+model-faults``.
 
 ====== ======== ============================================== ============================================== =============================================
 Case   Severity Failing case                                   Fix                                            Covered by
@@ -256,9 +258,9 @@ R7-8   minor    The interface said that a request uses the     The interface's t
                 first used by the bank's next op, and a Retry  and R6-4 describe release 1.2, which read the
                 sent again is decided with the bundle of its   bundle in UPD.
                 new CMP cycle.
-R7-9   minor    The specification still says, in its clocks    Open. Both sentences are to give the CMP       reading
-                section and among the points that the message  cycle. The message model itself needs no
-                model settled, that a request uses the bundle  change (R7-10).
+R7-9   minor    The specification still says, in its clocks    Both sentences give the CMP cycle since        reading
+                section and among the points that the message  commit 89c30ce. The message model itself
+                model settled, that a request uses the bundle  needs no change (R7-10).
                 of its UPD cycle.
 R7-10  none     Worked through and right: the protocol models. None needed. Both models were run again        ``make model`` (message 3,953,037 states,
                 The message model draws the prediction afresh  unchanged.                                     pipeline 131,588, no error); ``make
@@ -317,6 +319,57 @@ R7-16  minor    The change takes the entry state off the fill, None in the RTL y
                 words an inferred gate whose enable is the     because nothing reads them while the entry is
                 entry's fill, so the late decision still       not valid. That clocks 55 flops on every
                 reaches eight gate enables a bank.             returned reservation.
+R8-1   none     Worked through and right: a DirtyShared answer None needed.                                   ``migratory`` (``dirty_shared_snoops.hex``,
+                to each snoop opcode. The filter reads the                                                    every bank, counters read by value)
+                code only where a victim buffer entry takes an
+                answer, so a DirtyShared answer to SnpShared,
+                SnpInvalid or SnpBackInv sets the entry's
+                dirty flag as Dirty does, and the directory
+                entry, which never reads the answer, is the
+                same for every code.
+R8-2   none     Worked through and right: a tracked and an     None needed.                                   ``migratory`` (``dirty_shared_snoops.hex``);
+                untracked entry. Only a tracked entry issues a                                                ``replay`` (``dirty_shared_promotion.txt``)
+                pattern op, so a DirtyShared answer to an
+                untracked snoop (a back-invalidated victim, a
+                held grant) changes no confidence and no
+                counter.
+R8-3   none     Worked through and right: codes 4'h4 to 4'hF.  None needed.                                   ``migratory`` (``response_codes_clean.hex``,
+                The decode after the change is bit 1 set with                                                 codes 4'h4 and 4'hF); equivalence with the
+                bits 2 and 3 clear, which 4'h2 and 4'h3 alone                                                 patched RTL
+                meet, so every higher code still demotes.
+R8-4   none     Worked through and right: a DirtyShared answer None needed.                                   ``core_reset``
+                in the cycle in which ``rst_n`` falls. The                                                    (``dirty_shared_core_reset.hex``)
+                response register drops every response while
+                the core is in reset, and the entries are
+                cleared, so the answer counts nowhere and the
+                ID's next snoop is decided by its own answer.
+R8-5   minor    A surplus answer in the cycle right after the  Open. The fix needs each entry's last answer   ``migratory`` (``dirty_shared_surplus.hex``,
+                last one due is ignored but not counted in     in the tracker's check, a term for each of the two cycles late, passes); ``make
+                CNT_DROPPED, which the interface asks for. The 64 entries, which no metal-only change can     surplus-count``
+                tracker checks liveness a cycle before the     take. The case stays as a listed miss.         (``dirty_shared_surplus_next.hex``, fails)
+                entry takes the last answer. Release 2.0 does
+                the same, and R7-14 judged only that the
+                answer is ignored. A surplus two or more
+                cycles later is dropped and counted, and no
+                surplus promotes.
+R8-6   none     Worked through and right: the ID read. Bits 11 None needed.                                   ``apb`` (``id_revision.hex`` and every
+                and 12 took the ID's ones from one select net.                                                register check); equivalence with the patched
+                The ECO gives bit 12's term a constant high                                                   RTL
+                and adds the select to bit 13 in a spare
+                NAND2, so an ID read returns 0x0000285F and
+                every other register read is unchanged. A
+                write to ID changes nothing.
+R8-7   minor    The change leaves two cells without a          None: a metal-only change cannot take cells    ``make eco-record``; structure check of
+                function. Response code bit 0 now feeds only   out. Both are listed in the ECO record.        ``sf_slice_eco2``
+                its scan neighbour, and the inverter that
+                drove data_reg[13] has its output open. Both
+                still load and toggle their inputs.
+R8-8   none     Worked through and right: timing of the        None needed.                                   the ECO stage's reports (run eco-2); slack of
+                touched nets. The decode's new input comes                                                    ``sf_slice_eco2``
+                from the same register as its old one, and the
+                ID's logic runs on ``pclk``. Setup and hold of
+                every touched net close at SS and FF at 714.2
+                ps.
 ====== ======== ============================================== ============================================== =============================================
 
 The directed cases named in the last column are in ``tests/cases``, in the format that

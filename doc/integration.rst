@@ -11,6 +11,28 @@ clean clone by ``make signoff`` (``build/flow/6_final`` with the extraction of i
 signoff-8 is the whole sign-off run on it, recorded in ``runs/``. Figures marked as estimates rest
 on the SRAMs' typical-only views.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only stepping of release 2.0, made on route-7's final layout by the ECO
+stage of run eco-2. For the parent:
+
+- ID reads 0x0000285F (REVISION 2). A snoop response of 4'h3, DirtyShared, counts as Dirty: it
+  promotes the tracked entry and counts in CNT_PROMOTE. Codes 4'h4 to 4'hF are still treated as
+  Clean, NoCopy, Clean and Dirty are unchanged, and the directory entry does not depend on the
+  response. Release 2.0 reads 0x0000185F from ID and treats 4'h3 as Clean.
+- The stepping changes the M1, V1, M2, V2 and M3 masks. Every base layer, cell place and size,
+  fill cell, and every mask from V3 up are release 2.0's, which sign-off's frozen check of
+  ``sf_slice_eco2`` compares with route-7.
+- Ports, pin placement, pin order, the die and core outline, the timing budgets of both grades and
+  the clock tree are unchanged. The stepping leaves the tree as it is, so the skew at SS stays at
+  release 2.0's 56.3 ps of the 60 ps allowed, SRAM clock pins included.
+- Two spare cells of group 103, an inverter and a NAND2 by the register block, are now logic. The
+  other 1,373 spare cells stay free, and every region keeps at least 20 untouched groups within
+  40 um.
+- Release 2.1's hand-off package is made by ``make eco-handoff``. Release 2.0's is made by
+  ``make handoff`` from the same tree.
+
 Release 2.0
 -----------
 

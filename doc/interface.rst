@@ -132,14 +132,19 @@ Snoop responses
 A response is valid for exactly one cycle with ``srsp_valid``. The slice accepts one response in
 every cycle. ``srsp_data`` is {snoop ID[11:0], response[3:0]}.
 
-======== ======= =========================================================
-Response Value   Meaning
-======== ======= =========================================================
-NoCopy   4'h0    the core had no copy
-Clean    4'h1    the core had a clean copy
-Dirty    4'h2    the core had a modified copy, its data is in memory
-other    any     treated as Clean
-======== ======= =========================================================
+=========== ======= ==========================================================================
+Response    Value   Meaning
+=========== ======= ==========================================================================
+NoCopy      4'h0    the core had no copy
+Clean       4'h1    the core had a clean copy
+Dirty       4'h2    the core had a modified copy, its data is in memory
+DirtyShared 4'h3    the core had a modified copy, its data is in memory, and it keeps a shared
+                    copy where the snoop allows one
+other       any     treated as Clean
+=========== ======= ==========================================================================
+
+Release 2.1 treats DirtyShared as Dirty. Release 2.0 and earlier treat 4'h3 as Clean, like any
+code outside the table. The directory entry never depends on the response, in any release.
 
 A response whose ID is not live is dropped and counted in CNT_DROPPED. An ID is not live when its
 upper six bits are not zero, its bank is not below ``NUM_BANKS``, or its entry is not waiting for
@@ -264,13 +269,14 @@ its response arrives, the bank issues a pattern op on the way and tag that the s
 =============== ====================================================================================
 Response        Pattern op
 =============== ====================================================================================
-Dirty           promotion: confidence + 1, saturating at 3; migratory bit set if confidence is at
-                least THRESHOLD and THRESHOLD is not 0; counted in CNT_PROMOTE
-Clean, NoCopy   demotion: confidence - 1, stopping at 0; migratory bit cleared if confidence is
-                below THRESHOLD; counted in CNT_DEMOTE
+Dirty,          promotion: confidence + 1, saturating at 3; migratory bit set if confidence is at
+DirtyShared     least THRESHOLD and THRESHOLD is not 0; counted in CNT_PROMOTE
+Clean, NoCopy,  demotion: confidence - 1, stopping at 0; migratory bit cleared if confidence is
+others          below THRESHOLD; counted in CNT_DEMOTE
 =============== ====================================================================================
 
-A pattern op changes nothing when the way no longer holds a valid entry with that tag.
+The table gives release 2.1. In release 2.0 a DirtyShared answer demotes. A pattern op changes
+nothing when the way no longer holds a valid entry with that tag.
 
 Pending lines and the victim buffer
 -----------------------------------
@@ -309,7 +315,7 @@ The registers are 32 bits wide at 4-byte aligned byte addresses on the APB port.
 ======= ================== ========== ========== ======================================================
 Address Name               Access     Reset      Fields
 ======= ================== ========== ========== ======================================================
-0x000   ID                 RO         0x0000185F [7:0] 8'h5F, [11:8] NUM_BANKS, [15:12] REVISION
+0x000   ID                 RO         0x0000285F [7:0] 8'h5F, [11:8] NUM_BANKS, [15:12] REVISION
 0x004   CTRL               RW         0x00000001 [0] MIG_EN, [1] PAR_INJECT, [2] PAT_INJECT
 0x008   THRESHOLD          RW         0x00000002 [1:0] migratory confidence threshold
 0x00C   STATUS             RO, W1C    0x00000000 [0] TAG_PARITY, sticky, W1C; [1] CORE_RESET, RO
@@ -325,9 +331,10 @@ Address Name               Access     Reset      Fields
 0x034   MIG_MASK           RW         0x0000FFFF [15:0] migratory prediction allowed, bit c for core c
 ======= ================== ========== ========== ======================================================
 
-The table gives release 1.2, which adds MIG_MASK and sets the REVISION field of ID to 1. Its port
-maps the addresses 0x000 to 0x034, and an access to any other address fails as not mapped. Release
-1.1, the layout of run route-6, has no MIG_MASK, maps 0x000 to 0x030 and reads 0x0000085F from ID.
+The table gives release 2.1, whose REVISION is 2. Releases 1.2 and 2.0 read 0x0000185F from ID
+(REVISION 1) and have the same map, in which the port maps the addresses 0x000 to 0x034 and an
+access to any other address fails as not mapped. Release 1.1, the layout of run route-6, has no
+MIG_MASK, maps 0x000 to 0x030 and reads 0x0000085F from ID.
 
 The ID reset value is for ``NUM_BANKS`` = 8. CTRL, THRESHOLD and MIG_MASK live in the APB domain
 and reset with ``presetn``, and a core reset leaves them unchanged. STATUS.TAG_PARITY and the

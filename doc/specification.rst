@@ -30,6 +30,11 @@ unchanged at 0x0000185F, two retimed paths (the migratory permission and the vic
 state, below), and spare cells for later metal-only changes. Its outline, ports, pin placement and
 pin order are release 1.2's, so the block drops into the chip's floorplan unchanged.
 
+Release 2.1 is a metal-only stepping of release 2.0. A DirtyShared answer (4'h3) counts as Dirty,
+and ID reads 0x0000285F (REVISION 2). Both changes are made on route-7's final layout with release
+2.0's spare cells and the M1 to M3 and V1 to V2 masks, and every base layer, cell, pin and clock tree
+cell stays where it is.
+
 Addresses and banks
 -------------------
 
@@ -194,7 +199,9 @@ migratory bit is set when it reaches THRESHOLD. A read of a modified line with t
 granted ExclusiveMigratory and the old owner is invalidated, while CTRL.MIG_EN and the reader's
 bit of MIG_MASK are 1. Every snoop to a MigratoryExclusive holder is tracked. A Dirty answer shows
 that the holder read then wrote the line and promotes the entry. A Clean or NoCopy answer demotes
-it.
+it. A DirtyShared answer shows the same write as a Dirty one, and the holder keeps a shared copy
+where the snoop allows it, so release 2.1 promotes on it. Release 2.0 demotes on it, as on any code
+that it does not know.
 
 Release 1.2 adds MIG_MASK because a core that reads a line without writing it gains nothing from
 an ExclusiveMigratory grant, while the next reader of the line then needs a snoop. The mask only
@@ -711,6 +718,10 @@ The models leave out the following, and the testbench covers it.
   which is far past the five-minute limit.
 * WriteBack in the pipeline model, because its rules equal Evict's, and NoCopy there, because it
   acts like Clean.
+* DirtyShared as a code of its own. In the message model a core with a modified copy writes it to
+  memory and answers Dirty, and keeps a shared copy when the snoop is a SnpShared, which is the
+  case that a core answers DirtyShared in. Release 2.1 reads DirtyShared as Dirty, so that answer
+  stands for both codes, and neither model changed with release 2.1.
 * Credits, queues, the grant and snoop outputs and ``snp_ready``, which delay but do not reorder a
   bank's decisions.
 * Tag and pattern parity, resets, the registers and the clock-domain crossings.
