@@ -176,8 +176,8 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +and not by the testbench's runs, because release 2.0's RTL, and so release 2.1's, ignores that
 +answer without counting it. This page gives their format.
  ``floorplan_faults.txt``, ``target_faults.txt``, ``macro_straps_faults.txt``,
- ``power_groups_faults.txt``, ``spare_cells_faults.txt`` and the ``sram_enables_*.txt`` traces are
- faulty inputs for the project's own checks and have their own header lines.
+ ``power_groups_faults.txt``, ``spare_cells_faults.txt``, ``spare_cells_eco_faults.txt`` (the ECO
+ layout, with its used spares declared) and the ``sram_enables_*.txt`` traces are
 diff -ruN a/tests/cases/dirty_shared_core_reset.hex b/tests/cases/dirty_shared_core_reset.hex
 --- a/tests/cases/dirty_shared_core_reset.hex
 +++ b/tests/cases/dirty_shared_core_reset.hex
