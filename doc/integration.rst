@@ -8,8 +8,10 @@ the block.
 
 Every figure names the run that made it. Route-7 is the final layout of release 2.0, rebuilt from a
 clean clone by ``make signoff`` (``build/flow/6_final`` with the extraction of its ECO stage), and
-signoff-8 is the whole sign-off run on it, recorded in ``runs/``. Figures marked as estimates rest
-on the SRAMs' typical-only views.
+signoff-8 is the whole sign-off run on it, recorded in ``runs/``. Eco-2 is release 2.1's layout,
+made from route-7 by the metal-only ECO stage (``build/eco/flow/eco_final``), and signoff-9 holds
+the whole sign-off runs of both layouts from one clean build. Figures marked as estimates rest on
+the SRAMs' typical-only views.
 
 Release 2.1
 -----------
@@ -30,8 +32,10 @@ stage of run eco-2. For the parent:
 - Two spare cells of group 103, an inverter and a NAND2 by the register block, are now logic. The
   other 1,373 spare cells stay free, and every region keeps at least 20 untouched groups within
   40 um.
-- Release 2.1's hand-off package is made by ``make eco-handoff``. Release 2.0's is made by
-  ``make handoff`` from the same tree.
+- The ECO layout meets release 1.2's constraints and budgets at 1.2 GHz with route-7's slack
+  (timing-1p2g-2), a timing check and no sign-off of that grade.
+- Release 2.1's hand-off package is made by ``make eco-handoff`` into ``build/eco/handoff``, in the
+  folders below. Release 2.0's is made by ``make handoff`` from the same tree.
 
 Release 2.0
 -----------

@@ -413,6 +413,12 @@ takes a gate's inputs off the tie net and its output onto the nets it serves. Th
 share, the SLVT share, the power groups and the scan trace count the spares on their own, as each
 report states.
 
+Release 2.1 is the first such change. Its ECO stage takes a spare only within 40 um of the cell
+that it serves and from a group whose cell of that kind is still free, and it stops when none is.
+A spare used as a constant high keeps its input on the tie net. The spare cell check then takes the
+used spares as declared, and the SLVT share counts them as logic. The ECO routes the touched nets
+on M2 and M3 only, so that every mask from V3 up stays as it is.
+
 Power grid
 ----------
 
