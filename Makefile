@@ -82,7 +82,18 @@ FINAL_LAYOUT = TARGET_DB=$(FLOW_DIR)/6_final.odb TARGET_DEF=$(FLOW_DIR)/6_final.
 	TARGET_STAGE="routed design $(FLOW_DIR)/6_final, extracted parasitics"
 
 # the project's own scripts on the final layout
-FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map reset-x scan-shift sram-enables equiv-6_final final-clock
+FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map reset-x scan-shift sram-enables equiv-6_final final-clock \
+	final-check-floorplan final-spare-cells
+
+# the floorplan check against the released pin table and the spare-cell check, on the final layout
+.PHONY: final-check-floorplan final-spare-cells
+final-check-floorplan: $(FLOW_DIR)/6_final.odb
+	python3 scripts/check_floorplan.py --settings flow/flow.mk --floorplan-def $(FLOW_DIR)/1_scan.def \
+		--def $(FLOW_DIR)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --pin-table $(PIN_TABLE)
+
+final-spare-cells: $(FLOW_DIR)/6_final.odb
+	python3 scripts/spare_cells.py --def $(FLOW_DIR)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+		--prefix $(SPARE_PREFIX) --group $(SPARE_GROUP) --max-distance $(SPARE_REACH_LIMIT)
 
 # insertion delay and skew of the final database, on its extraction
 $(FLOW_DIR)/6_final_clock.rpt: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_eco.spef scripts/clock_report.tcl
