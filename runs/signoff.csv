@@ -62,3 +62,24 @@ sf_slice_eco1,setup_slack_ns,0.004063
 sf_slice_eco1,synth_cells,70797
 sf_slice_eco1,timed_endpoints,94565
 sf_slice_eco1,wire_length_um,837869
+sf_slice_eco2,bench_cycles,5042
+sf_slice_eco2,bench_grant_latency_cycles,6
+sf_slice_eco2,bench_idle_output_toggles,0
+sf_slice_eco2,bench_quarter_accept_per_cycle,0.25
+sf_slice_eco2,bench_ready_recovery_ns,29.1
+sf_slice_eco2,bench_throughput_per_cycle,0.9943
+sf_slice_eco2,bench_window_end_ns,2690.2
+sf_slice_eco2,bench_window_start_ns,548.2
+sf_slice_eco2,cell_area_um2,13647.7
+sf_slice_eco2,core_area_um2,82631.9
+sf_slice_eco2,die_area_um2,83913.4
+sf_slice_eco2,excepted_endpoints,142
+sf_slice_eco2,exceptions,10
+sf_slice_eco2,hold_slack_ns,0.008547
+sf_slice_eco2,max_delays_ns,10.7142
+sf_slice_eco2,period_ns,0.7142
+sf_slice_eco2,power_mw,116.532
+sf_slice_eco2,setup_slack_ns,0.029136
+sf_slice_eco2,synth_cells,71236
+sf_slice_eco2,timed_endpoints,94765
+sf_slice_eco2,wire_length_um,840898
