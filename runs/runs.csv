@@ -47,3 +47,4 @@ release-4,route-7 at fc153da,release run of sf_slice_1p4g (SIGNOFF PASS) and han
 eco-2,release 2.1 ECO on route-7,metal-only ECO stage (2 spare cells; M1 to M3 masks),+22.0,0,+8.6 (FF),,0,53111,eco-2.rst
 timing-1p2g-2,ECO layout at 833.3 ps,timing checks of sf_slice (1.2 GHz) (8 passed; PARTIAL by design),+104.5,0,+8.5 (FF),,0,53111,timing-1p2g-2.rst
 signoff-9,ECO layout and route-7 from a clean clone of 177ebd0,whole sign-off of sf_slice_eco2 and sf_slice_1p4g (both SIGNOFF PASS),+29.1,0,+8.5 (FF),,0,53111,signoff-9.rst
+release-5,ECO layout at 57b03fa,release run of sf_slice_eco2 (SIGNOFF PASS) and hand-off package,+29.1,0,+8.5 (FF),,0,53111,release-5.rst
