@@ -498,7 +498,7 @@ module sf_csr #(
       end else if (!core_access) begin
         respond = 1'b1;
         case (index)
-          INDEX_ID: respond_data = {16'd0, 4'd1, 4'(NUM_BANKS), 8'h5F};
+          INDEX_ID: respond_data = {16'd0, 4'd2, 4'(NUM_BANKS), 8'h5F};
           INDEX_CTRL: respond_data = {29'd0, pat_inject, par_inject, mig_en};
           INDEX_THRESHOLD: respond_data = {30'd0, threshold};
           INDEX_MIG_MASK: respond_data = {16'd0, mig_mask};

@@ -42,6 +42,7 @@ module sf_victim_buffer (
 );
 
   localparam logic [3:0] RSP_DIRTY = 4'h2;
+  localparam logic [3:0] RSP_DIRTY_SHARED = 4'h3;
 
   logic        state_clk;
   logic        state_enable;
@@ -63,6 +64,10 @@ module sf_victim_buffer (
   logic [7:0]  line_match;
   logic [2:0]  release_entry;
   logic [2:0]  op_entry;
+  logic        rsp_dirty;
+
+  // the core had modified the line, so a DirtyShared answer marks the entry dirty as Dirty does
+  assign rsp_dirty = rsp_code == RSP_DIRTY || rsp_code == RSP_DIRTY_SHARED;
 
   // entry state clock
   // An entry changes only on one of these events, a freed entry in the same cycle as the event
@@ -163,7 +168,7 @@ module sf_victim_buffer (
         if (last_answer) begin
           done[entry] <= 1'b1;
         end
-        if (answer && rsp_code == RSP_DIRTY) begin
+        if (answer && rsp_dirty) begin
           dirty[entry] <= 1'b1;
         end
       end

@@ -256,7 +256,7 @@ package sf_core_pkg;
       key = line_key(snoop.addr);
       state = state_of(core, snoop.addr);
       case (state)
-        LINE_M: response = RSP_DIRTY;
+        LINE_M: response = snoop.opcode == SNP_SHARED ? RSP_DIRTY_SHARED : RSP_DIRTY;
         LINE_S, LINE_E: response = RSP_CLEAN;
         default: response = RSP_NO_COPY;
       endcase

@@ -24,6 +24,10 @@ package sf_ref_pkg;
   localparam bit [3:0] RSP_NO_COPY = 4'h0;
   localparam bit [3:0] RSP_CLEAN = 4'h1;
   localparam bit [3:0] RSP_DIRTY = 4'h2;
+  localparam bit [3:0] RSP_DIRTY_SHARED = 4'h3;
+
+  // ID register
+  localparam bit [3:0] ID_REVISION = 4'h2;
 
   // directory states
   localparam bit [2:0] ST_INVALID = 3'd0;
@@ -70,6 +74,15 @@ package sf_ref_pkg;
     for (int i = 0; i < 9; i++) fold4 ^= addr[4 + 4 * i +: 4];
     if (num_banks == 4) return int'(fold4[1:0]);
     return int'(fold4) % num_banks;
+  endfunction
+
+  // DirtyShared counts as Dirty, and every other code as Clean
+  function automatic bit response_dirty(bit [3:0] response);
+    return response == RSP_DIRTY || response == RSP_DIRTY_SHARED;
+  endfunction
+
+  function automatic bit [31:0] id_value(int num_banks);
+    return {16'h0, ID_REVISION, 4'(num_banks), 8'h5f};
   endfunction
 
   function automatic string code_name(bit [3:0] code);
@@ -1076,7 +1089,7 @@ package sf_ref_pkg;
       b = entry.bank;
       s = entry.set;
       w = entry.way;
-      dirty = entry.last_code == RSP_DIRTY;
+      dirty = response_dirty(entry.last_code);
       pattern_ops[b]++;
       if (dirty) counters[CNT_PROMOTE]++;
       else counters[CNT_DEMOTE]++;

@@ -389,7 +389,7 @@ module sf_slice_tb;
   endtask
 
   function automatic bit [31:0] model_register(bit [11:0] addr);
-    if (addr == REG_ID) return {16'h0, 4'h1, 4'(num_banks), 8'h5f};
+    if (addr == REG_ID) return id_value(num_banks);
     if (addr == REG_CTRL) return {29'h0, shadow_pat_inject, shadow_par_inject, shadow_mig_en};
     if (addr == REG_THRESHOLD) return {30'h0, shadow_threshold};
     if (addr == REG_MIG_MASK) return {16'h0, shadow_mig_mask};
@@ -432,6 +432,14 @@ module sf_slice_tb;
     rst_n = 1'b0;
     model.reset();
     cores.reset();
+
+    // the last edge's samples belong to the traffic that the reset discards, which the models
+    // have dropped with it
+    seen_accept = 1'b0;
+    seen_grant = 1'b0;
+    seen_snoop = 1'b0;
+    seen_response = 1'b0;
+
     #(period_ns / 8.0);
     if (req_ready !== 1'b0) bench_fail("req_ready did not fall with rst_n");
     wait_cycles(length);
@@ -492,11 +500,13 @@ module sf_slice_tb;
     x_check = 1'b1;
   endtask
 
+  // REVISION is left to the register checks, so that a case replayed on another release still shows
+  // where that release differs
   task automatic read_identity();
     bit [31:0] data;
     bit error;
     apb_read(REG_ID, data, error);
-    if (error || data[7:0] != 8'h5f || data[11:8] < 4 || data[11:8] > 8 || data[15:12] != 1 || data[31:16] != 0)
+    if (error || data[7:0] != 8'h5f || data[11:8] < 4 || data[11:8] > 8 || data[31:16] != 0)
       bench_fail($sformatf("ID reads %08h", data));
     num_banks = int'(data[11:8]);
     model.num_banks = num_banks;
@@ -587,7 +597,10 @@ module sf_slice_tb;
         snoop_mode = 2;
         snoop_forced = argument[0];
       end
-      8: cores.set_muted(core, argument[0]);
+      8: begin
+        if (argument[1]) cores.muted_responses[core].delete();
+        cores.set_muted(core, argument[0]);
+      end
       9: begin
         if (addr[17]) cores.responses.push_back({last_snoop_id[core], addr[3:0]});
         else if (addr[16]) cores.responses.push_back(addr[15:0]);
@@ -611,6 +624,13 @@ module sf_slice_tb;
           if (addr[17]) begin
             wait_cycles(2);
             cores.responses.push_back({last_snoop_id[core], RSP_CLEAN});
+          end
+
+          // queued once the reset has emptied the cores' queues, so that srsp_valid is high in the
+          // cycle in which rst_n falls
+          if (addr[20]) begin
+            #(period_ns / 16.0);
+            cores.responses.push_back({last_snoop_id[core], argument[3:0]});
           end
         join
       end
@@ -819,7 +839,10 @@ module sf_slice_tb;
     run_each_bank("tests/cases/migratory_dirty_answers.hex");
     run_each_bank("tests/cases/tracked_entries.hex");
     run_each_bank("tests/cases/migratory_detection.hex");
+    run_each_bank("tests/cases/dirty_shared_snoops.hex");
+    run_each_bank("tests/cases/response_codes_clean.hex");
     run_mig_mask();
+    run_each_bank("tests/cases/dirty_shared_surplus.hex");
   endtask
 
   // per-core prediction mask
@@ -887,7 +910,7 @@ module sf_slice_tb;
     bit [31:0] values[4];
     values = '{32'hffff0000, 32'ha5a53c3c, 32'h0001ffff, 32'h80007ffe};
     apb_expect(REG_MIG_MASK, 32'h0000ffff);
-    if (num_banks == 8) apb_expect(REG_ID, 32'h0000185f);
+    if (num_banks == 8) apb_expect(REG_ID, 32'h0000285f);
     apb_expect(REG_MIG_MASK + 12'h4, 32'h0, 1'b1);
     apb_write(REG_MIG_MASK + 12'h4, 32'h0000ffff, 1'b1);
     check_registers("write beyond MIG_MASK", 1'b1);
@@ -1257,6 +1280,7 @@ module sf_slice_tb;
   task automatic run_core_reset();
     run_sequence("tests/cases/core_reset.hex", 1);
     run_each_bank("tests/cases/core_reset_late_response.hex");
+    run_each_bank("tests/cases/dirty_shared_core_reset.hex");
 
     // reset while snoop backpressure has every bank queue full
     traffic_set_base = 96;
@@ -1279,6 +1303,7 @@ module sf_slice_tb;
 
   task automatic run_apb();
     run_sequence("tests/cases/apb_access.hex", 1);
+    run_sequence("tests/cases/id_revision.hex", 1);
     run_each_bank("tests/cases/parity_and_opcodes.hex");
     run_each_bank("tests/cases/pattern_parity_inject.hex");
     if (model.upset_set < 0) bench_fail("the apb run needs +pattern_upset_set and +pattern_upset_write");
@@ -1384,6 +1409,7 @@ module sf_slice_tb;
       "NoCopy": return RSP_NO_COPY;
       "Clean": return RSP_CLEAN;
       "Dirty": return RSP_DIRTY;
+      "DirtyShared": return RSP_DIRTY_SHARED;
       default: bench_fail($sformatf("%s: unknown response %s", where, name));
     endcase
     return '0;
