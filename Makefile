@@ -16,7 +16,7 @@ include eco/eco.mk
 include tb/proof/proof.mk
 include models/model.mk
 
-SIGNOFF_CONFIG = signoff/sf_slice_1p4g.toml
+SIGNOFF_CONFIG = signoff/sf_slice_compact.toml
 SLOW_GRADE_CONFIG = signoff/sf_slice.toml
 SIGNOFF_OUT = build/signoff
 
