@@ -10,9 +10,6 @@ include scripts/handoff.mk
 include tools/equiv.mk
 include tools/released_equiv.mk
 include tools/sim.mk
-include eco/patch.mk
-include tools/eco.mk
-include eco/eco.mk
 include tb/proof/proof.mk
 include models/model.mk
 
@@ -20,21 +17,18 @@ SIGNOFF_CONFIG = signoff/sf_slice_compact.toml
 SLOW_GRADE_CONFIG = signoff/sf_slice.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci ci-steps signoff-function eco-signoff-function route-gate signoff-early signoff clean
+.PHONY: all ci ci-steps signoff-function route-gate signoff-early signoff clean
 
 all: place picture
 
 # checks run at every landing
 # They run in three lanes side by side, each a list of steps in order, so that no two lanes build
-# the same file: the patched copy comes first, and the ECO layout's equivalence last, once the
-# layout and the patched synthesis exist.
-CI_FIRST = eco-source
-CI_LANE_1 = signoff-function eco-signoff-function
+# the same file.
+CI_LANE_1 = signoff-function
 CI_LANE_2 = route-gate equiv-synth equiv-5_route check-floorplan spare-cells macro-straps reset-x scan-shift sram-enables \
-	quarter-refusal fill-rule fill-rule-mutant eco-route-gate eco-check-floorplan eco-spare-cells signoff-early
-CI_LANE_3 = eco-equiv-synth released-equiv
-CI_LAST = eco-equiv
-CI_STEPS = $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LAST)
+	quarter-refusal fill-rule fill-rule-mutant signoff-early
+CI_LANE_3 = released-equiv
+CI_STEPS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
 # each step's verdict and time, and a failed step does not stop the lane
 define ci_lane
@@ -45,22 +39,15 @@ define ci_lane
 	done; [ $$failed -eq 0 ]
 endef
 
-.PHONY: ci-first ci-lane-1 ci-lane-2 ci-lane-3 ci-last
-ci-first:
-	$(call ci_lane,$(CI_FIRST))
-ci-lane-1 ci-lane-2 ci-lane-3: ci-lane-%: ci-first
+.PHONY: ci-lane-1 ci-lane-2 ci-lane-3
+ci-lane-1 ci-lane-2 ci-lane-3: ci-lane-%:
 	$(call ci_lane,$(CI_LANE_$*))
-ci-last: ci-lane-2 ci-lane-3
-	$(call ci_lane,$(CI_LAST))
 
 ci:
-	$(MAKE) -j 3 --output-sync=target -k ci-lane-1 ci-lane-2 ci-lane-3 ci-last
+	$(MAKE) -j 3 --output-sync=target -k ci-lane-1 ci-lane-2 ci-lane-3
 
 ci-steps:
 	@echo $(CI_STEPS)
-
-eco-signoff-function: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/eco2_function
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
@@ -105,15 +92,12 @@ final-clock: $(FLOW_DIR)/6_final_clock.rpt
 .PHONY: final-checks
 final-checks: $(FINAL_CHECKS)
 
-# the whole sign-off of both final layouts, after the project's own scripts on each; SIGNOFF_FLAGS
+# the whole sign-off of the final layout, after the project's own scripts on it; SIGNOFF_FLAGS
 # takes --record or --release
 SIGNOFF_FLAGS ?=
 
-# The ECO layout of release 2.1 is judged first, since route-7 under it was signed off as release 2.0.
-signoff: final eco-layout
+signoff: final
 	$(MAKE) $(FINAL_LAYOUT) final-checks
-	$(MAKE) eco-final-checks
-	$(MAKE) eco-signoff
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS)
 
 # the same layout against the 1.2 GHz grade's constraints and budgets, timing checks only

@@ -82,19 +82,13 @@ gating: $(TARGET_NETLIST)
 		--report $(REPORT_DIR)/gating.txt
 
 # The SLVT share counts the design's own cells. Spare cells are all LVT and would lower it, so
-# the share is taken on a copy of the layout without them. A spare that a metal-only change has put
-# to use, listed one a line in USED_SPARES, is logic and stays in.
-USED_SPARES ?=
-
-vt: $(TARGET_DEF) $(USED_SPARES)
+# the share is taken on a copy of the layout without them.
+vt: $(TARGET_DEF)
 	@mkdir -p $(REPORT_DIR)
-	awk -v prefix=$(SPARE_PREFIX) -v out=$(REPORT_DIR)/vt_design.def -v used_list='$(USED_SPARES)' \
-		'BEGIN {if (used_list != "") while ((getline name < used_list) > 0) if (name != "") used[name] = 1} \
-		/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} \
-		inside && $$1 == "-" && index($$2, prefix) == 1 && !($$2 in used) {spares++; next} \
-		inside && $$1 == "-" && ($$2 in used) {kept++} {print > out} \
-		END {print "spare cells           " spares + 0 " (" prefix "*), left out of the share"; \
-		if (used_list != "") print "used spare cells      " kept + 0 " (" used_list "), counted as logic"}' \
+	awk -v prefix=$(SPARE_PREFIX) -v out=$(REPORT_DIR)/vt_design.def \
+		'/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} \
+		inside && $$1 == "-" && index($$2, prefix) == 1 {spares++; next} {print > out} \
+		END {print "spare cells           " spares + 0 " (" prefix "*), left out of the share"}' \
 		$< > $(REPORT_DIR)/vt_spares.txt
 	python3 scripts/vt_report.py $(REPORT_DIR)/vt_design.def --report $(REPORT_DIR)/vt.txt; status=$$?; \
 		tee -a $(REPORT_DIR)/vt.txt < $(REPORT_DIR)/vt_spares.txt; exit $$status
