@@ -64,13 +64,16 @@ signoff-early: $(FLOW_DIR)/2_place.odb
 # the final layout
 # It is named to a second make on its command line, because the prerequisites of a rule take a
 # variable's global value and not the one that a target sets for itself.
+# The scan shift runs on the final netlist, so that the chains are checked through the buffers and
+# hold cells that the tree and repair put into them.
 FINAL_LAYOUT = TARGET_DB=$(FLOW_DIR)/6_final.odb TARGET_DEF=$(FLOW_DIR)/6_final.def \
 	TARGET_SPEF=$(FLOW_DIR)/6_eco.spef TARGET_CLOCK_TREE=1 \
-	TARGET_STAGE="routed design $(FLOW_DIR)/6_final, extracted parasitics"
+	TARGET_STAGE="routed design $(FLOW_DIR)/6_final, extracted parasitics" \
+	SCAN_NETLIST=$(EQUIV_DIR)/netlists/6_final.v
 
 # the project's own scripts on the final layout
 FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map reset-x scan-shift sram-enables equiv-6_final final-clock \
-	final-check-floorplan final-spare-cells
+	final-check-floorplan final-spare-cells route-gate
 
 # the floorplan check against the released pin table and the spare-cell check, on the final layout
 .PHONY: final-check-floorplan final-spare-cells
@@ -94,11 +97,17 @@ final-checks: $(FINAL_CHECKS)
 
 # the whole sign-off of the final layout, after the project's own scripts on it; SIGNOFF_FLAGS
 # takes --record or --release
+# The sign-off command runs even when one of the scripts fails, so that one build gives every
+# failure, and make fails if either does. It stays on a line of its own, since make -n runs every
+# line that calls make.
 SIGNOFF_FLAGS ?=
 
 signoff: final
-	$(MAKE) $(FINAL_LAYOUT) final-checks
+	@mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_OUT)/final_checks.failed
+	$(MAKE) -k $(FINAL_LAYOUT) final-checks || touch $(SIGNOFF_OUT)/final_checks.failed
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS)
+	@if [ -e $(SIGNOFF_OUT)/final_checks.failed ]; then echo "signoff: a final check failed, see above"; exit 1; fi
 
 # the same layout against the 1.2 GHz grade's constraints and budgets, timing checks only
 .PHONY: slow-grade-timing
