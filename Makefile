@@ -22,29 +22,80 @@ SIGNOFF_OUT = build/signoff
 all: place picture
 
 # checks run at every landing
-# They run in three lanes side by side, each a list of steps in order, so that no two lanes build
-# the same file.
-CI_LANE_1 = signoff-function
-CI_LANE_2 = route-gate equiv-synth equiv-5_route check-floorplan spare-cells macro-straps reset-x scan-shift sram-enables \
-	quarter-refusal fill-rule fill-rule-mutant signoff-early
-CI_LANE_3 = released-equiv
-CI_STEPS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
+# Three lanes run side by side. The flow lane builds the layout at full size through the routed
+# stage's ECO round and its gate, the function lane runs what needs the sources alone, and the
+# check lane runs each layout check once the flow has made what it reads, with the layout-free
+# simulations first. A part of the check lane waits for the flow part of the same number.
+CI_FLOW_1 = synth
+CI_FLOW_2 = place
+CI_FLOW_3 = stitch
+CI_FLOW_4 = route-gate
 
-# each step's verdict and time, and a failed step does not stop the lane
-define ci_lane
-	@failed=0; for step in $(1); do \
+CI_FUNCTION = signoff-function released-equiv fill-rule fill-rule-mutant
+
+CI_CHECKS_0 = quarter-refusal sram-enables surplus-count
+CI_CHECKS_1 = equiv-synth reset-x
+CI_CHECKS_2 = signoff-early check-floorplan macro-straps
+CI_CHECKS_3 = scan-shift
+CI_CHECKS_4 = spare-cells equiv-5_route
+
+CI_FLOW_PARTS = ci-flow-1 ci-flow-2 ci-flow-3 ci-flow-4
+CI_CHECKS_PARTS = ci-checks-0 ci-checks-1 ci-checks-2 ci-checks-3 ci-checks-4
+CI_STEPS = $(CI_FLOW_1) $(CI_FLOW_2) $(CI_FLOW_3) $(CI_FLOW_4) $(CI_FUNCTION) \
+	$(CI_CHECKS_0) $(CI_CHECKS_1) $(CI_CHECKS_2) $(CI_CHECKS_3) $(CI_CHECKS_4)
+
+# 15 cores in all
+# The flow lane keeps the build's four threads, because synthesis and layout take the thread count
+# as a setting and CI must check the layout that make signoff builds.
+CI_FLOW_THREADS = 4
+CI_FUNCTION_THREADS = 7
+CI_CHECKS_THREADS = 4
+
+# Only the flow lane builds these. The other lanes take them as they are (make -o), so that they
+# never start a stage of their own, nor rewrite a stage's stamp while the flow lane reads it.
+CI_FLOW_FILES = $(SYNTH_DIR)/sf_slice.synth.v $(foreach stage,2_place 3_scan 4_cts 5_route 6_eco,$(FLOW_DIR)/$(stage).odb)
+
+CI_DIR = build/ci
+
+# $(call ci_steps,STEPS,THREADS,MAKE OPTIONS)
+# Each step prints its verdict and time. A failed step stops neither its lane nor a later part,
+# and the verdicts are counted once every lane has ended.
+define ci_steps
+	@for step in $(1); do \
 		echo "=== $$step"; start=$$(date +%s); \
-		if $(MAKE) $$step; then echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
-		else echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; failed=$$((failed + 1)); fi; \
-	done; [ $$failed -eq 0 ]
+		if $(MAKE) $(3) THREADS=$(2) $$step; then verdict=passed; else verdict=FAILED; fi; \
+		echo "=== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+		echo $$step >> $(CI_DIR)/$$verdict; \
+	done
 endef
 
-.PHONY: ci-lane-1 ci-lane-2 ci-lane-3
-ci-lane-1 ci-lane-2 ci-lane-3: ci-lane-%:
-	$(call ci_lane,$(CI_LANE_$*))
+.PHONY: $(CI_FLOW_PARTS) ci-function $(CI_CHECKS_PARTS)
+
+ci-flow-2: ci-flow-1
+ci-flow-3: ci-flow-2
+ci-flow-4: ci-flow-3
+ci-checks-1: ci-checks-0 ci-flow-1
+ci-checks-2: ci-checks-1 ci-flow-2
+ci-checks-3: ci-checks-2 ci-flow-3
+ci-checks-4: ci-checks-3 ci-flow-4
+
+$(CI_FLOW_PARTS): ci-flow-%:
+	$(call ci_steps,$(CI_FLOW_$*),$(CI_FLOW_THREADS),)
+
+ci-function:
+	$(call ci_steps,$(CI_FUNCTION),$(CI_FUNCTION_THREADS),$(addprefix -o ,$(CI_FLOW_FILES)))
+
+$(CI_CHECKS_PARTS): ci-checks-%:
+	$(call ci_steps,$(CI_CHECKS_$*),$(CI_CHECKS_THREADS),$(addprefix -o ,$(CI_FLOW_FILES)))
 
 ci:
-	$(MAKE) -j 3 --output-sync=target -k ci-lane-1 ci-lane-2 ci-lane-3
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) -j 3 --output-sync=target -k ci-flow-4 ci-function ci-checks-4; status=$$?; \
+	passed=$$(cat $(CI_DIR)/passed 2> /dev/null | wc -l); failed=$$(cat $(CI_DIR)/FAILED 2> /dev/null | wc -l); \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed, $$failed failed, wall time $$((seconds / 60)) min $$((seconds % 60)) s"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
 ci-steps:
 	@echo $(CI_STEPS)
