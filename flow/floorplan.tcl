@@ -20,9 +20,8 @@ foreach inst [$block getInsts] {
 }
 
 # die and core
-# The outline is the one sized at the RTL freeze, from 62% utilization and a die of width 1.6
-# times height, and stays fixed through later changes. The core keeps a margin on every side,
-# and its sides are whole sites and rows.
+# The die is the compact outline of the specification, width 1.6 times height. The core keeps a
+# margin on every side, and its sides are whole sites and rows.
 foreach lib [$db getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -47,8 +46,9 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts [format "floorplan: die %.3f x %.3f um (%.4f), core %.3f x %.3f um" \
-  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
+puts [format "floorplan: die %.3f x %.3f um (%.4f, %.1f um2), core %.3f x %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+  $core_width $core_height]
 
 # macros by bank
 set rams [bank_rams]
@@ -57,35 +57,80 @@ if {[lsort -integer [dict keys $rams]] ne {0 1 2 3 4 5 6 7}} {
   error "the macro arrangement is drawn for 8 banks, the netlist has $bank_count"
 }
 
-# macro sizes
 proc ram_size {inst} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDefUnits]
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
-lassign [ram_size [dict get $rams 0 tag]] wide_column tag_height
-lassign [ram_size [dict get $rams 0 sharer]] narrow_column
-lassign [ram_size [dict get $rams 0 pattern]] pattern_width pattern_height
-set stack_gap $::env(MACRO_STACK_GAP)
-set column_height [expr {$tag_height + $tag_height + $pattern_height + 2.0 * $stack_gap}]
 
-# spine and channels
-# The four slabs take their macro columns and halos first. What is left of the core width is
-# shared between the spine and the four channels in the planned proportion.
+# columns
+# Each column has a lower and an upper tier. A pattern column holds two pattern RAMs in each
+# tier, every other column one tag or sharer RAM per tier. Pins lie on the left edge of every
+# SRAM, so a column west of its channel is flipped (MY). A column entry gives the kind, the banks
+# from the bottom up, and the orientation. Between columns, a logic channel is faced by a bank
+# pair's tag and sharer RAMs, a routing channel by the pattern RAMs alone, and columns without a
+# channel stand back to back.
+set layout {
+  {tag {0 1} MY} logic {sharer {0 1} R0} back {pattern {0 2 1 3} MY} routing
+  {sharer {2 3} MY} logic {tag {2 3} R0} back {tag {4 5} MY} logic {sharer {4 5} R0} routing
+  {pattern {4 6 5 7} R0} back {sharer {6 7} MY} logic {tag {6 7} R0}
+}
 set halo $::env(MACRO_HALO)
-set free_width [expr {$core_width - 6.0 * $halo - 4.0 * ($wide_column + $narrow_column)}]
-set scale [expr {$free_width / ($::env(SPINE_WIDTH) + 4.0 * $::env(CHANNEL_WIDTH))}]
-set spine_width [expr {$::env(SPINE_WIDTH) * $scale}]
-set channel_width [expr {$::env(CHANNEL_WIDTH) * $scale}]
-if {$channel_width < $::env(CHANNEL_MIN_WIDTH)} {
-  error [format "channels of %.1f um are narrower than %s um" $channel_width $::env(CHANNEL_MIN_WIDTH)]
+set stack_gap $::env(MACRO_STACK_GAP)
+set back_gap $::env(MACRO_BACK_GAP)
+set routing_width $::env(ROUTING_CHANNEL)
+
+# logic channels
+# What is left of the core width after the columns, their outer halos, the routing channels and
+# the back-to-back gaps is shared equally between the logic channels.
+set free_width [expr {$core_width - 2.0 * $halo}]
+set logic_count 0
+foreach item $layout {
+  switch -- $item {
+    logic {
+      incr logic_count
+    }
+    routing {
+      set free_width [expr {$free_width - $routing_width}]
+    }
+    back {
+      set free_width [expr {$free_width - $back_gap}]
+    }
+    default {
+      lassign $item kind banks
+      set free_width [expr {$free_width - [lindex [ram_size [dict get $rams [lindex $banks 0] $kind]] 0]}]
+    }
+  }
+}
+set logic_width [expr {$free_width / $logic_count}]
+if {$logic_width < $::env(CHANNEL_MIN_WIDTH)} {
+  error [format "logic channels of %.2f um are narrower than %s um" $logic_width $::env(CHANNEL_MIN_WIDTH)]
 }
 
-# column origins
-# Columns sit on whole sites from the core edge, rounded away from the nearer core edge so that
-# the outer halos stay inside the core. Their bottom is a multiple of the M4 pitch, which puts
-# every SRAM pin on an M4 track. Stacked macros stand a whole number of M4 pitches apart, since
-# the end pins of two abutting macros left the router no legal access.
+# tiers
+# The upper tier stands a halo below the north edge of the core, and the lower tier a middle
+# channel below it. Its bottom edges, and so every SRAM pin, lie on the M4 pitch.
+set tier_height 0.0
+foreach item $layout {
+  if {[llength $item] < 3} {
+    continue
+  }
+  lassign $item kind banks
+  set height [lindex [ram_size [dict get $rams [lindex $banks 0] $kind]] 1]
+  if {$kind eq "pattern"} {
+    set height [expr {2.0 * $height + $stack_gap}]
+  }
+  set tier_height [expr {max($tier_height, $height)}]
+}
+set upper_y [expr {floor(($core_y1 - $halo - $tier_height) / 0.048) * 0.048}]
+set lower_y [expr {floor(($upper_y - $::env(MIDDLE_CHANNEL) - $tier_height) / 0.048) * 0.048}]
+set south_height [expr {$lower_y - $core_y0}]
+puts [format "floorplan: logic channels %.2f um, routing channels %.2f um, middle channel %.2f um, south strip %.2f um" \
+  $logic_width $routing_width [expr {$upper_y - $lower_y - $tier_height}] $south_height]
+
+# macro places
+# Columns sit on whole sites, rounded away from the nearer core edge so that the outer halos stay
+# inside the core.
 proc on_site {x} {
   upvar core_x0 core_x0 core_x1 core_x1 site_width site_width
   set sites [expr {($x - $core_x0) / $site_width}]
@@ -96,52 +141,33 @@ proc on_site {x} {
   }
   return [expr {$core_x0 + $sites * $site_width}]
 }
-set column_y [expr {floor(($core_y1 - $halo - $column_height) / 0.048) * 0.048}]
-set south_height [expr {$column_y - $halo - $core_y0}]
-puts [format "floorplan: spine %.2f um, channels %.2f um, south strip %.2f um" \
-  $spine_width $channel_width $south_height]
 
-# slabs
-# A west slab has its wide column outside and its narrow column toward the spine, and an east
-# slab is its mirror image. Pins lie on the left edge of every SRAM, so a column west of its
-# channel is flipped (MY) to turn its pins toward the channel. The upper pattern RAM takes the
-# outer half of the wide column, which widens the top of the channel for the upper bank.
 set x [expr {$core_x0 + $halo}]
-foreach slab {0 1 2 3} {
-  set lower [expr {2 * $slab}]
-  set upper [expr {2 * $slab + 1}]
-  if {$slab < 2} {
-    set west_column [list wide [on_site $x] MY]
-    set x [expr {$x + $wide_column + $channel_width}]
-    set east_column [list narrow [on_site $x] R0]
-    set x [expr {$x + $narrow_column}]
-  } else {
-    set west_column [list narrow [on_site $x] MY]
-    set x [expr {$x + $narrow_column + $channel_width}]
-    set east_column [list wide [on_site $x] R0]
-    set x [expr {$x + $wide_column}]
-  }
-  set x [expr {$x + ($slab == 1 ? $spine_width : 2.0 * $halo)}]
-  foreach column [list $west_column $east_column] {
-    lassign $column kind column_x orient
-    if {$kind eq "wide"} {
-      set pattern_x $column_x
-      if {$orient eq "R0"} {
-        set pattern_x [expr {$column_x + $wide_column - $pattern_width}]
-      }
-      set stack [list [list $lower tag $column_x] [list $upper tag $column_x] \
-        [list $upper pattern $pattern_x]]
-    } else {
-      set stack [list [list $lower pattern $column_x] [list $lower sharer $column_x] \
-        [list $upper sharer $column_x]]
+foreach item $layout {
+  switch -- $item {
+    logic {
+      set x [expr {$x + $logic_width}]
     }
-    set y $column_y
-    foreach entry $stack {
-      lassign $entry bank ram ram_x
-      set inst [dict get $rams $bank $ram]
-      place_macro -macro_name [$inst getName] -location [list $ram_x $y] -orientation $orient -exact
-      $inst setPlacementStatus FIRM
-      set y [expr {$y + [lindex [ram_size $inst] 1] + $stack_gap}]
+    routing {
+      set x [expr {$x + $routing_width}]
+    }
+    back {
+      set x [expr {$x + $back_gap}]
+    }
+    default {
+      lassign $item kind banks orient
+      set column_x [on_site $x]
+      set per_tier [expr {[llength $banks] / 2}]
+      foreach tier_y [list $lower_y $upper_y] tier {0 1} {
+        set y $tier_y
+        foreach bank [lrange $banks [expr {$tier * $per_tier}] [expr {$tier * $per_tier + $per_tier - 1}]] {
+          set inst [dict get $rams $bank $kind]
+          place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation $orient -exact
+          $inst setPlacementStatus FIRM
+          set y [expr {$y + [lindex [ram_size $inst] 1] + $stack_gap}]
+        }
+      }
+      set x [expr {$x + [lindex [ram_size [dict get $rams [lindex $banks 0] $kind]] 0]}]
     }
   }
 }
@@ -227,12 +253,12 @@ proc place_row {names layer start step} {
 }
 
 # south pins
-# The clock enters at the middle of the spine. Requests and snoop responses lie west of it,
+# The clock enters between the two middle columns. Requests and snoop responses lie west of it,
 # grants and snoops east of it.
-set spine_x0 [[[dict get $rams 2 sharer] getBBox] xMax]
-set spine_x1 [[[dict get $rams 4 sharer] getBBox] xMin]
+set centre_x0 [[[dict get $rams 2 tag] getBBox] xMax]
+set centre_x1 [[[dict get $rams 4 tag] getBBox] xMin]
 set pitch $::env(PIN_PITCH_SOUTH)
-set clock_x [expr {0.012 + round((($spine_x0 + $spine_x1) / 2.0 / $dbu - 0.012) / 0.048) * 0.048}]
+set clock_x [expr {0.012 + round((($centre_x0 + $centre_x1) / 2.0 / $dbu - 0.012) / 0.048) * 0.048}]
 set west_group [concat [ports_matching {srsp_*}] [ports_matching {req_*}]]
 place_row $west_group M5 [expr {$clock_x - [llength $west_group] * $pitch}] $pitch
 place_row {clk rst_n} M5 $clock_x $pitch
