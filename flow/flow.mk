@@ -15,7 +15,7 @@ export THREADS
 
 # floorplan
 # the compact outline, with its starting utilization and core aspect
-export CORE_UTILIZATION := 70
+export CORE_UTILIZATION := 69.1
 export CORE_ASPECT_RATIO := 0.625
 export CORE_MARGIN := 1.08
 export CORE_WIDTH := 345.168
@@ -130,8 +130,8 @@ readme-picture: doc/sf_slice_layout.png
 
 # pins of the release
 # The committed table is rebuilt only on request, from the released final DEF named by PIN_TABLE_DEF.
-PIN_TABLE := flow/pins_release_1p2.csv
-PIN_TABLE_ORIGIN ?= release 1.2's final layout (route-6, commit 983e014)
+PIN_TABLE := flow/pins_release_3p0.csv
+PIN_TABLE_ORIGIN ?= release 3.0's final layout
 
 .PHONY: pin-table
 pin-table:

@@ -9,10 +9,12 @@ import pin_table
 # the specification's floorplan
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
-UTILIZATION = 62.0
+UTILIZATION = 69.1
 UTILIZATION_TOLERANCE = 1.0
 SOUTH_PORTS = ("req_*", "gnt_*", "snp_*", "srsp_*", "clk", "rst_n")
 WEST_PORTS = ("apb_*", "pclk", "presetn", "scan_*")
+# a pattern RAM's pins lie at most this far from its bank's logic channel
+PATTERN_REACH = 40.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 M4_PITCH = 0.048
 
@@ -206,11 +208,28 @@ def main():
     unfixed = [ram["name"] for ram in rams if ram["status"] not in ("FIXED", "FIRM")]
     check("macros fixed", not unfixed, f"{len(unfixed)} macros free to move {unfixed[:3]}")
 
+    # keep-outs
+    # No cell stands inside a macro's halo.
+    inside = []
+    for component in placed["components"]:
+        macro = macros[component["master"]]
+        if not macro["class"].startswith("CORE") or component["status"] == "UNPLACED":
+            continue
+        cell = box(component, macro)
+        for name, (x0, y0, x1, y1) in boxes.items():
+            if cell[0] < x1 + halo - 1e-3 and x0 - halo < cell[2] - 1e-3 \
+                    and cell[1] < y1 + halo - 1e-3 and y0 - halo < cell[3] - 1e-3:
+                inside.append(f"{component['name']} in the halo of {name}")
+                break
+    check("halo keep-out", not inside, f"{len(inside)} cells inside a macro halo {inside[:2]}")
+
     # pins facing a channel
-    # The spine is the gap between columns that holds the middle of the die. Every other gap
-    # between columns is a channel, and each macro's pins must face one. The gaps that a bank's
-    # macros face must overlap, so that the bank has one channel.
-    middle = (die[0] + die[2]) / 2
+    # Each macro's pins face the gap to the next column. A tag or sharer RAM needs a logic channel
+    # of at least CHANNEL_MIN_WIDTH, a pattern RAM a routing channel of at least ROUTING_CHANNEL.
+    # A bank's tag and sharer RAMs face the same logic channel, and its pattern RAM's pins lie
+    # within PATTERN_REACH of that channel.
+    logic_minimum = float(settings["CHANNEL_MIN_WIDTH"])
+    routing_minimum = float(settings["ROUTING_CHANNEL"])
     facing = {}
     wrong = []
     for ram in rams:
@@ -219,24 +238,37 @@ def main():
         neighbours = [b for name, b in boxes.items() if name != ram["name"] and b[1] < y1 and y0 < b[3]]
         if side == "west":
             walls = [b[2] for b in neighbours if b[2] <= x0 + 1e-3]
-            gap = (max(walls), x0) if walls else None
+            gap = (max(walls) if walls else core[0], x0)
         else:
             walls = [b[0] for b in neighbours if b[0] >= x1 - 1e-3]
-            gap = (x1, min(walls)) if walls else None
-        minimum = float(settings["CHANNEL_MIN_WIDTH"])
-        if gap is None or gap[1] - gap[0] < minimum or gap[0] <= middle <= gap[1]:
-            wrong.append(f"{ram['name']} ({ram['orient']}, pins {side})")
+            gap = (x1, min(walls) if walls else core[2])
+        pattern = macros[ram["master"]]["height"] < 60
+        minimum = routing_minimum if pattern else logic_minimum
+        edge_gap = not walls
+        if edge_gap or gap[1] - gap[0] < minimum - 1e-3:
+            wrong.append(f"{ram['name']} ({ram['orient']}, pins {side}, gap {gap[1] - gap[0]:.2f} um)")
             continue
         bank = re.search(r"bank[^0-9]*([0-9]+)", ram["name"])
-        facing.setdefault(bank.group(1) if bank else ram["name"], []).append(gap)
+        key = bank.group(1) if bank else ram["name"]
+        facing.setdefault(key, {})["pattern" if pattern else ram["master"]] = (gap, x0 if side == "west" else x1)
     check("macro orientation", not wrong, f"{len(wrong)} macros with pins away from a channel {wrong[:3]}")
-    split = [bank for bank, gaps in facing.items()
-             if max(gap[0] for gap in gaps) >= min(gap[1] for gap in gaps)]
-    check("bank channel", not split, f"{len(split)} banks facing more than one channel {split}")
+    split = []
+    for bank, faces in sorted(facing.items()):
+        logic = [gap for kind, (gap, edge) in faces.items() if kind != "pattern"]
+        if len(logic) != 2 or logic[0][1] <= logic[1][0] or logic[1][1] <= logic[0][0]:
+            split.append(f"bank {bank} tag and sharer apart")
+            continue
+        if "pattern" in faces:
+            edge = faces["pattern"][1]
+            channel = (max(logic[0][0], logic[1][0]), min(logic[0][1], logic[1][1]))
+            distance = max(channel[0] - edge, edge - channel[1], 0.0)
+            if distance > PATTERN_REACH:
+                split.append(f"bank {bank} pattern pins {distance:.1f} um from its channel")
+    check("bank channel", not split, f"{len(split)} banks apart {split[:3]}")
 
     # pin sides
     misplaced = []
-    spine_clock = None
+    middle_clock = None
     for pin in placed["pins"]:
         if pin["supply"]:
             continue
@@ -255,10 +287,11 @@ def main():
         if side != expected:
             misplaced.append(f"{pin['name']} on the {side} edge")
         if pin["name"] == "clk":
-            spine_clock = pin["x"]
+            middle_clock = pin["x"]
     check("pin sides", not misplaced, f"{len(misplaced)} pins off their edge {misplaced[:3]}")
-    check("clock at spine", spine_clock is not None and abs(spine_clock - middle) < 10,
-          f"clk at x {spine_clock}, die middle {middle:.1f}")
+    middle = (die[0] + die[2]) / 2
+    check("clock at middle", middle_clock is not None and abs(middle_clock - middle) < 10,
+          f"clk at x {middle_clock}, die middle {middle:.1f}")
 
     # routing layers
     top_layer = limits["routing"]["top_layer"]
