@@ -343,54 +343,103 @@ The latest sink of that layout arrives at 300 ps and the earliest 51 ps before i
 Floorplan
 ---------
 
-The outline follows from the area at 62% utilization and a width of 1.6 times the height. The
-cell area is the plan's until synthesis: 15,000 scan flops at 0.36 um2 and 65,000 other cells at
-0.09 um2 give 11,250 um2. The macros of one bank take 2,793 + 1,404.5 + 702.2 = 4,899.7 um2, and
-8 banks take 39,198 um2.
+Release 3.0 draws the slice in a compact outline. The chip carries 64 slices, and the die of
+releases 1.x and 2.x (366.498 x 228.960 um, 83,914 um2) is cut to at most 75,500 um2, with the
+width still 1.6 times the height.
 
-=========================================== ======================= ======================
-Quantity                                    Plan                    Trial synthesis
-=========================================== ======================= ======================
-cell area                                   11,250 um2              11,771 um2
-macro area                                  39,198 um2              39,198 um2
-core area at 62%                            81,368 um2              82,208 um2
-height, sqrt(area / 1.6)                    225.5 um                226.7 um
-width, 1.6 times height                     360.8 um                362.7 um
-=========================================== ======================= ======================
+=========================================== ============================================
+Quantity                                    Value
+=========================================== ============================================
+die area limit                              75,500 um2
+height, sqrt(75,500 / 1.6)                  217.22 um
+core height, 796 rows of 0.270 um           214.920 um
+core width, 6,392 sites of 0.054 um         345.168 um
+margin on each side                         1.08 um
+die                                         347.328 x 217.080 um, 75,398 um2, ratio 1.6000
+cells at the floorplan, scan flops counted  12,084 um2
+macros, 8 banks of 4,899.7 um2              39,198 um2
+utilization at the floorplan                69.1%
+=========================================== ============================================
 
-The outline is about 361 x 226 um. Placement uses the synthesized area, which includes the scan
-flops, and the floorplan script derives the core from it with a margin of 1.08 um on each side.
+The core takes the largest whole number of rows under the height limit and the width that keeps
+the ratio at 1.6, in whole sites. The utilization follows from the synthesized area and is no
+longer a free choice. Cells take 16% of the core and the macros 53%.
 
-A spine runs up the middle from the south edge. It holds the intake, the grant and snoop outputs,
-the snoop tracker and the core side of the registers. Two slabs lie on each side of the spine,
-and each holds two banks around a vertical logic channel. In a slab the wide column (33.25 um)
-holds the upper bank's pattern RAM, its tag RAM and the lower bank's tag RAM, and the narrow column
-(16.72 um) holds both sharer RAMs and the lower bank's pattern RAM. Both columns are
-42 + 84 + 84 = 210 um tall with their pins facing the channel, so each bank's macros and its RD,
-CMP and UPD logic lie within about 130 um of one another. The slabs east of the spine are mirrored.
+Macro arrangement
+~~~~~~~~~~~~~~~~~
 
-=========================================== ==================================================
-Width across the core                       um
-=========================================== ==================================================
-four wide columns, 4 x 33.25                133.0
-four narrow columns, 4 x 16.72              66.9
-spine                                       45
-four channels, 4 x 28                       112
-slab row before keep-outs                   356.9
-left for keep-outs and margins at 361       4.1
-=========================================== ==================================================
+The columns of releases 1.x and 2.x stacked three macros (42 + 84 + 84 um, 211.9 um with the
+gaps) so that each bank's three RAMs faced one channel. With halos above and below they need
+215.9 um, more than the 214.9 um core. The compact core therefore holds two tiers of macros, each
+one macro tall. The upper tier stands a halo below the north edge of the core, the lower tier a
+middle channel below it, and a south strip lies between the lower tier and the south edge. The
+even banks (0, 2, 4, 6) are in the lower tier and the odd banks in the upper tier.
 
-The slab row leaves only a few microns at 361 um, so the spine and channel widths are set from the
-outline and not the other way round. The floorplan script takes the macro columns and six 2 um
-halos first and shares what is left between the spine and the channels in the ratio 45 : 28. At
-the trial-synthesis outline this gives a spine of about 44 um and channels of about 27 um, and no
-channel may be narrower than 20 um. The columns stand against the top of the core, which leaves a
-strip of about 11 um along the south edge for the port registers. A bank count below eight needs
-its macro arrangement redrawn before placement, because an odd number of slabs cannot be mirrored.
+A macro's pins lie on one long edge, so a tier-high column can face one channel with one RAM, and
+a channel has two sides. A bank's tag, sharer and pattern RAMs can therefore no longer all face
+one channel. The tag and sharer words (256 and 128 bits) meet in the compare, the hazard buffer
+and the update, so each bank pair's tag and sharer columns face one logic channel. The pattern
+RAMs of four banks share a column, two to a tier, which stands back to back with a sharer column
+and faces a routing channel of 4 um, the width of the two halos. The pattern words reach the
+bank's logic channel over the sharer column on M5 to M7, which the macros leave free, about 35 um
+from pin edge to pin edge for every bank.
 
-Wide read words stay in their channel. Only requests, results and counter events cross to the
-spine, over the macros on M5 to M7, which the macros leave free. The south pins meet the spine and
-the ends of the channels, and the west pins cross the west slabs on M6. Signals route up to M7.
+=================== ============ =========== ============ ======================================
+Column, west to     Macros       Width (um)  Orientation  Pins face
+east
+=================== ============ =========== ============ ======================================
+1                   tag 0, 1     33.25       MY           logic channel 1
+2                   sharer 0, 1  16.72       R0           logic channel 1
+3                   pattern 0-3  16.72       MY           routing channel 1
+4                   sharer 2, 3  16.72       MY           logic channel 2
+5                   tag 2, 3     33.25       R0           logic channel 2
+6                   tag 4, 5     33.25       MY           logic channel 3
+7                   sharer 4, 5  16.72       R0           logic channel 3
+8                   pattern 4-7  16.72       R0           routing channel 2
+9                   sharer 6, 7  16.72       MY           logic channel 4
+10                  tag 6, 7     33.25       R0           logic channel 4
+=================== ============ =========== ============ ======================================
+
+Columns 2 and 3, 5 and 6, and 8 and 9 stand back to back, 2 um apart, so that their halos meet.
+The east half mirrors the west half. A pattern column holds banks 0 and 2 (4 and 6) in its lower
+tier and banks 1 and 3 (5 and 7) in its upper tier, 0.96 um apart, a whole number of M4 pitches.
+
+=========================================== ======================= ============
+Width across the core                       Count                   um
+=========================================== ======================= ============
+tag columns                                 4 x 33.25               133.00
+sharer and pattern columns                  6 x 16.72               100.32
+halos at the east and west core edges       2 x 2                   4.00
+back-to-back gaps                           3 x 2                   6.00
+routing channels                            2 x 4                   8.00
+logic channels                              4 x 23.46               93.85
+core width                                                          345.17
+=========================================== ======================= ============
+
+=========================================== ============
+Height across the core                      um
+=========================================== ============
+halo at the north core edge                 2.00
+upper tier, 2 x 42 + 0.96                   84.96
+middle channel                              22.03
+lower tier                                  84.96
+south strip                                 20.95
+core height                                 214.92
+=========================================== ============
+
+The floorplan script finds the macros by bank and kind, places the columns from a table in that
+order, and shares what is left of the core width equally between the four logic channels. Tier
+bottoms lie on the M4 pitch, so every SRAM pin is on a track. A logic channel is 19.5 um wide
+between the halos. Each bank has its channel half (about 1,600 um2) beside its tag and sharer
+pins, a share of the middle channel, and for the lower banks the south strip, against about 1,200
+um2 of bank logic. The intake, the grant and snoop outputs, the snoop tracker and the core side of
+the registers lie in the south strip beside the south pins.
+
+The clock enters on the south edge between the two middle columns. Requests and snoop responses
+lie west of it and grants and snoops east of it, on M5 at a 0.192 um pitch. APB, scan, ``pclk``
+and ``presetn`` lie on the west edge on M6 at a 0.256 um pitch from the south corner, and cross
+the first tag column on M6 where they rise above the south strip. Signals route up to M7, and M8
+and M9 carry the supply.
 
 Spare cells
 ~~~~~~~~~~~
