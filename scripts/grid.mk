@@ -31,3 +31,18 @@ doc/ir_vdd.png doc/ir_vss.png &: $(REPORT_DIR)/ir/ir.log scripts/ir_map.py
 	$(call ir_map,VSS,$(REPORT_DIR)/ir/ir.VSS.voltage.csv,600,--png doc/ir_vss.png)
 
 ir-pictures: doc/ir_vdd.png doc/ir_vss.png
+
+# sign-off feed points
+# The committed list must equal the one that the power grid stage writes for the outline, so the
+# check rebuilds it and compares. power-sources rewrites the committed file.
+POWER_SOURCES := signoff/sf_slice.power.toml
+
+.PHONY: power-sources check-power-sources
+power-sources: $(FLOW_DIR)/1_pdn.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/bumps.txt $(POWER_SOURCES)
+
+check-power-sources: $(FLOW_DIR)/1_pdn.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/bumps.txt $(FLOW_DIR)/power_sources.toml
+	@cmp -s $(FLOW_DIR)/power_sources.toml $(POWER_SOURCES) \
+		|| { echo "$(POWER_SOURCES) differs from the bumps of $(FLOW_DIR)/1_pdn.odb: run make power-sources"; exit 1; }
+	@echo "$(POWER_SOURCES) matches the bumps of the outline"
