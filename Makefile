@@ -35,7 +35,7 @@ CI_FUNCTION = signoff-function released-equiv fill-rule fill-rule-mutant
 
 CI_CHECKS_0 = quarter-refusal sram-enables surplus-count
 CI_CHECKS_1 = equiv-synth reset-x
-CI_CHECKS_2 = signoff-early check-floorplan macro-straps
+CI_CHECKS_2 = signoff-early check-floorplan check-power-sources macro-straps
 CI_CHECKS_3 = scan-shift
 CI_CHECKS_4 = spare-cells equiv-5_route
 
@@ -124,7 +124,7 @@ FINAL_LAYOUT = TARGET_DB=$(FLOW_DIR)/6_final.odb TARGET_DEF=$(FLOW_DIR)/6_final.
 
 # the project's own scripts on the final layout
 FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map reset-x scan-shift sram-enables equiv-6_final final-clock \
-	final-check-floorplan final-spare-cells route-gate
+	final-check-floorplan final-spare-cells route-gate check-power-sources
 
 # the floorplan check against the released pin table and the spare-cell check, on the final layout
 .PHONY: final-check-floorplan final-spare-cells
