@@ -31,6 +31,7 @@ module sf_bank #(
   input  logic [2:0]  rsp_entry,
   input  logic [3:0]  rsp_code,
   output logic [7:0]  entry_live,
+  output logic [7:0]  entry_last,
 
   output logic        ev_error,
   output logic        ev_retry,
@@ -311,6 +312,7 @@ module sf_bank #(
     .op_promote    (op_promote),
     .op_take       (issue_pattern),
     .entry_live    (entry_live),
+    .entry_last    (entry_last),
     .work_due      (work_due)
   );
 

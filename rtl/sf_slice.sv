@@ -67,6 +67,7 @@ module sf_slice #(
   logic [2:0]                 rsp_entry;
   logic [3:0]                 rsp_code;
   logic [NUM_BANKS-1:0][7:0]  entry_live;
+  logic [NUM_BANKS-1:0][7:0]  entry_last;
 
   logic                       ev_request;
   logic                       ev_snoop;
@@ -148,6 +149,7 @@ module sf_slice #(
       .rsp_entry         (rsp_entry),
       .rsp_code          (rsp_code),
       .entry_live        (entry_live[bank]),
+      .entry_last        (entry_last[bank]),
       .ev_error          (ev_error[bank]),
       .ev_retry          (ev_retry[bank]),
       .ev_migratory      (ev_migratory[bank]),
@@ -198,6 +200,7 @@ module sf_slice #(
     .srsp_valid (srsp_valid),
     .srsp_data  (srsp_data),
     .entry_live (entry_live),
+    .entry_last (entry_last),
     .rsp_valid  (rsp_valid),
     .rsp_entry  (rsp_entry),
     .rsp_code   (rsp_code),

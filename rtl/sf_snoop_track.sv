@@ -9,6 +9,7 @@ module sf_snoop_track #(
   input  logic [15:0]               srsp_data,
 
   input  logic [NUM_BANKS-1:0][7:0] entry_live,
+  input  logic [NUM_BANKS-1:0][7:0] entry_last,
   output logic [NUM_BANKS-1:0]      rsp_valid,
   output logic [2:0]                rsp_entry,
   output logic [3:0]                rsp_code,
@@ -24,6 +25,8 @@ module sf_snoop_track #(
   logic [2:0]  bank;
   logic [2:0]  entry;
   logic        live;
+  logic        last;
+  logic        closing;
 
   // clock, open while a response or its results are in flight
   assign track_enable = srsp_valid || response_valid || (|rsp_valid) || ev_dropped || !rst_n;
@@ -56,14 +59,19 @@ module sf_snoop_track #(
   assign bank = snoop_id[5:3];
   assign entry = snoop_id[2:0];
 
+  // The entry takes the last answer that it is due at the end of the cycle in which it is delivered,
+  // so a response to that entry right behind it is judged not live here, dropped and counted.
   always_comb begin
     live = 1'b0;
+    last = 1'b0;
     for (int index = 0; index < NUM_BANKS; index++) begin
       if (bank == 3'(index)) begin
         live = entry_live[index][entry];
+        last = entry_last[index][entry] & rsp_valid[index];
       end
     end
-    live = live & (snoop_id[11:6] == 6'd0);
+    closing = last & (rsp_entry == entry);
+    live = live & (snoop_id[11:6] == 6'd0) & !closing;
   end
 
   // delivery to the bank

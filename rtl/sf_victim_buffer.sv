@@ -38,6 +38,7 @@ module sf_victim_buffer (
   input  logic        op_take,
 
   output logic [7:0]  entry_live,
+  output logic [7:0]  entry_last,
   output logic        work_due
 );
 
@@ -105,8 +106,6 @@ module sf_victim_buffer (
     assign counted = count_valid && count_entry == 3'(entry);
     assign claimed = reserve && free_entry == 3'(entry);
 
-    // the tracker checks liveness a cycle earlier, so a surplus response right behind the
-    // last one due still arrives here. it is ignored.
     assign answer = rsp_valid && rsp_entry == 3'(entry) && entry_live[entry];
     assign last_answer = answer && due[entry] == 5'd1;
     assign released = release_take && release_entry == 3'(entry);
@@ -120,6 +119,7 @@ module sf_victim_buffer (
     assign release_ready[entry] = answered[entry] && held[entry];
     assign op_ready[entry] = answered[entry] && tracked[entry];
     assign entry_live[entry] = valid[entry] && !done[entry] && !counted;
+    assign entry_last[entry] = due[entry] == 5'd1;
     assign line_match[entry] = valid[entry] && line[entry] == check_line;
 
     // A fill takes a reserved entry, which is neither valid nor counted, so no other event of

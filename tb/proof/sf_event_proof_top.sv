@@ -25,6 +25,7 @@ module sf_event_proof_top #(
   input  logic [2:0]  rsp_entry,
   input  logic [3:0]  rsp_code,
   output logic [7:0]  entry_live,
+  output logic [7:0]  entry_last,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -106,6 +107,7 @@ module sf_event_proof_top #(
     .rsp_entry         (rsp_entry),
     .rsp_code          (rsp_code),
     .entry_live        (entry_live),
+    .entry_last        (entry_last),
     .ev_error          (ev_error),
     .ev_retry          (ev_retry),
     .ev_migratory      (ev_migratory),
