@@ -73,7 +73,7 @@ proc ram_size {inst} {
 set layout {
   {tag {0 1} MY} logic {sharer {0 1} R0} back {pattern {0 2 1 3} MY} routing
   {sharer {2 3} MY} logic {tag {2 3} R0} back {tag {4 5} MY} logic {sharer {4 5} R0} routing
-  {pattern {4 6 5 7} R0} back {sharer {6 7} MY} logic {tag {6 7} R0}
+  {pattern {6 4 7 5} R0} back {sharer {6 7} MY} logic {tag {6 7} R0}
 }
 set halo $::env(MACRO_HALO)
 set stack_gap $::env(MACRO_STACK_GAP)
