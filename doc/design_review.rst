@@ -11,7 +11,11 @@ Release 1.2's change plan, with a provisional RTL patch, was reviewed once (R6) 
 made final. The two timing changes of the 1.4 GHz grade, which take the configuration bundle into an
 op at CMP and the victim buffer's entry state off the fill decision, were reviewed once (R7) after
 they were committed. Release 2.1's function change, DirtyShared counted as Dirty and ID revision 2,
-and its metal-only netlist change were reviewed once (R8) with the patched testbench. The fixes are
+and its metal-only netlist change were reviewed once (R8) with the patched testbench. Release 3.0's
+compact floorplan, two tiers of macro columns around four logic channels, was reviewed once (R9)
+from the requirements and the plan alone. The review ran beside the first trial placements and one
+trial route of the plan (runs compact-1 and compact-2), whose results it did not see, and its
+fixes went into the layout of record. The fixes are
 part of the specification and the interface. Runs are those of the testbench top ``sf_slice_tb``
 (``+test=NAME``) or are recorded in ``runs/``. Release 1.2's tests, named ``test patch: NAME``
 below, are parts of the patched bench's ``migratory`` run, which the sign-off command runs, and each
@@ -370,6 +374,197 @@ R8-8   none     Worked through and right: timing of the        None needed.     
                 ID's logic runs on ``pclk``. Setup and hold of
                 every touched net close at SS and FF at 714.2
                 ps.
+R9-1   none     Worked through and right: the south edge. Its  None needed.                                   the floorplan check (pin sides, clock at
+                174 pins (request 66, snoop response 17,                                                      middle, release pin positions); port budgets
+                ``clk`` and ``rst_n``, grant 17, snoop 72) at                                                 in timing sign-off
+                0.192 um on M5 span 33.2 um of the 347.3 um
+                edge, from x 157.7 to 191.0 um, with ``clk``
+                at 173.68 um against a die middle of 173.66
+                um. They lie under the lower tier's tag
+                columns 5 and 6, so every pin enters the south
+                strip, which is 18.95 um (70 rows) tall below
+                the halo. The port registers, about 172 flops,
+                take 63 um2 of the 629 um2 under the pins.
+R9-2   none     Worked through and right: the channels against None needed.                                   global route congestion report of the first
+                the SRAM pins. A tag RAM has 523 signal pins,                                                 compact layout; the floorplan check (macro
+                6.9 per um in its read and write bands (0.144                                                 orientation, bank channel)
+                um pitch, every third M4 track), and a sharer
+                RAM 267 and a pattern RAM 139, both 3.5 per um
+                (0.288 um). One tier of a logic channel takes
+                790 pins on its two faces and 139 pattern nets
+                on M6, in 19.46 x 84.96 um. Every sharer pin
+                lies on the M4 track of a tag pin, which the
+                two reach from opposite sides. About 500 nets
+                cross from the read band to the write band,
+                against about 900 free tracks on M3, M5 and M7
+                after the straps (405 M5 and 304 M7 tracks
+                between the halos). In a routing channel
+                (4.016 um, 83 M5 tracks) each pattern pin
+                needs only a via stack to M6, which has 15.6
+                tracks per um over the next column for 3.5
+                nets per um. The bank logic (about 1,200 um2)
+                fills its 1,653 um2 channel half to 73% before
+                buffers and spares, so at the 0.72 density
+                about 150 um2 of each bank goes to the middle
+                channel or the south strip.
+R9-3   none     Worked through and right: the request fan-out. None needed. The budget row still counts from  timing sign-off at SS (request fan-out to the
+                The distribution register in the south strip   the spine (R9-11).                             banks, SRAM enables and address)
+                (near x 174, y 10 um) lies 336 um from the
+                address pins of the farthest tag RAMs (bank 1
+                at x 36.4 um and bank 7 at x 311.0 um, both at
+                y 208 um), inside the plan's 350 um. By the
+                ASAP7 SS Liberty and the platform's layer RC,
+                with the whole wire load on the driver, a
+                buffered wire costs 34 ps per 100 um (BUFx12f
+                SLVT on M7), 41 ps (BUFx12f LVT on M6) and 65
+                to 75 ps (BUFx4 LVT on M6 or M5). Taken as one
+                cycle, clock to output (66 ps), wire at 45 ps
+                per 100 um (151 ps), the eight branches (25
+                ps), the issue select (100 ps), SRAM setup
+                with derate (55 ps), uncertainty (25 ps), skew
+                (60 ps) and derate (25 ps) sum to 507 ps, 207
+                ps under 714.2 ps, or 106 ps with BUFx4 on M5.
+                The pipeline splits the distance between two
+                stages (to RD, and from RD to the SRAM pins)
+                as well.
+R9-4   serious  The pattern RAMs' write pins no longer face    Each pattern write-data bit crosses the        the ``loop:`` lines of the placement step for
+                their bank's channel. The specification's      columns behind one strong buffer at the        each bank; timing sign-off at SS and FF
+                speed-grade table gives the loop's worst path  channel edge (BUFx4, 11 ps more for 39 um),    (pattern read-modify-write loop, UPD write
+                as ending in a 62 ps hold cell at the pattern  and any hold delay stands ahead of that buffer data to the tag and sharer SRAMs)
+                SRAM pin. The pins now face a routing channel  in the channel. The far banks' pattern RAMs
+                that is all halo, so the nearest cell site is  take the upper slots (column 3 holds banks 2,
+                22.7 um (banks 2 to 5) or 37.4 um (banks 0, 1, 0, 3 and 1 from the bottom), which makes the
+                6 and 7) away, and the hold cell drives the    halves mirrors. The UPD loop budget gets a row
+                crossing. At SS an HB1xp67 then takes 26 ps    for the crossing, and the placement step's
+                more for 24 um and 45 ps more for 39 um,       loop report is read for every bank before
+                against the 29 ps that the UPD loop budget     routing.
+                leaves at 714.2 ps. The state bits of the same
+                update go to the tag RAM across the channel,
+                44.2 um (banks 2 to 5) or 58.9 um (banks 0, 1,
+                6 and 7) from the pattern pins. Column 3 puts
+                the far banks 0 and 1 in the lower slots,
+                whose write bands lie 24 to 42 um below the
+                tag's state bits (1 to 19 um in an upper
+                slot), so bank 0's update spans 83 to 101 um
+                between its pins against 51 to 78 um in
+                releases 1.x and 2.x. Column 8 puts the far
+                banks 6 and 7 in the upper slots, so the east
+                half is not the mirror of the west that the
+                plan states.
+R9-5   none     Worked through and right: the clock tree. The  None needed. The clocking text still describes the insertion and skew script after the tree
+                farthest sinks are the clock pins of tag RAMs  the spine (R9-11).                             and after routing, at SS and FF
+                1 and 7 (x 36.4 and 311.0 um, y 212.8 um), 350
+                um from the clock pin. A far bank's pipeline
+                gate near (48, 170) um lies about 296 um from
+                it, against about 303 um to bank 7's gate on
+                the old outline. With no spine, the trunk runs
+                along the south strip and up logic channels 1
+                and 4, or on M7 over columns 5 and 6 into the
+                middle channel, at the same Manhattan length.
+                At 34 ps per 100 um (BUFx12f SLVT on M7 at SS)
+                the trunk stays near the stage table's 93 ps,
+                so the latest sink stays near 300 ps against
+                380 ps. The trunk's wire RC (about 30 ps over
+                300 um) does not scale with the corner, while
+                buffer delay falls to 0.65 times at FF, so a
+                near and a far sink balanced at SS part by
+                about 10 ps at FF, as on the old outline.
+R9-6   none     Worked through and right: the static drop. At  None needed. The parent's share on VSS falls   ``make ir-scaled`` and ``make ir-map`` on the
+                1.25 times full load the slice draws 150.1 mW  from 1.58% to about 1.3% (R9-12).              first compact layout; the drop check of
+                (134.1 mW in the macros), 214 mA at 0.7 V,                                                    sign-off
+                with 11% more power per um2. The 50 um grid
+                leaves 28 VDD and 24 VSS bumps on the die,
+                against 35 each before, with the last VSS
+                column at x 300 um and the last row of both at
+                y 175 um. A sheet model of the M5 to M9 straps
+                with the bumps as ideal feeds puts the worst
+                VSS drop at the north-west and north-east
+                corners of the upper tier (tag RAMs 1 and 7),
+                10.5 and 9.8 mV, and VDD at 6.2 mV. The same
+                model reads the old outline 11 to 14% below
+                the integration notes' route-7 figures (9.92
+                and 7.66 mV), which gives about 11.8 mV (1.7%)
+                on VSS and 7.2 mV (1.0%) on VDD against 21 mV
+                (3%), or 1.35% at full load against 2.4%.
+R9-7   none     Worked through and right: spare-cell reach. A  None needed.                                   ``make spare-cells`` (the spare cell check at
+                group takes 4.21 um of one row (1.14 um2), so                                                 40 um)
+                1% of the 12,084 um2 of cells gives about 106
+                groups over about 26,300 um2 of logic
+                channels, middle channel and south strip, one
+                for each 250 um2, at a pitch near 16 um. Each
+                logic channel (19.46 um), the middle channel
+                (19 um) and the south strip (18.95 um) holds a
+                full line of grid points, so no cell lies more
+                than about 11 um from a group, inside the 36
+                um of the stage and the 40 um of the check.
+R9-8   none     Worked through and right: tiers, halos, taps   None needed.                                   the floorplan check (taps, halo keep-out);
+                and the west pins. The tiers start at 22.032                                                  detailed routing DRC
+                and 129.024 um (459 and 2,688 M4 pitches) and
+                the upper pattern slot 42.96 um higher (895
+                pitches), so every SRAM pin centre sits on an
+                M4 track. The 2 um placement halo covers the
+                routing channels (4.016 um) and the
+                back-to-back gaps (1.96 to 2.02 um) whole, and
+                the power grid's 0.4 um above and below a
+                macro still lets the core straps reach the
+                south strip's top rail (C-2). A row in a logic
+                channel is 19.46 um long with a tap at each
+                end, so no cell lies more than 9.7 um from
+                one. The west pins run from y 2.13 to 31.57
+                um, and the top 38 (``apb_pwdata``,
+                ``apb_pwrite``, ``apb_psel``, ``apb_pready``,
+                ``apb_pslverr`` and two bits of
+                ``apb_prdata``) lie beside tag RAM 0. They
+                have a 4.5 ns budget, and the 3.1 um west of
+                the macro holds 64 free M5 tracks down to the
+                south strip besides M6 over the macro.
+R9-9   minor    The tree step places each SRAM's clock buffer  The step puts each pattern RAM's buffer on a   ``cts:`` lines of the tree step; the
+                at the clock pin and times it there, before    legal site in its own bank's channel, at the   insertion and skew script after routing
+                detailed placement. A pattern RAM's pin faces  edge nearest the pin, before it measures.
+                a routing channel that is all halo, so the
+                buffer then moves at least 22.7 um, and for
+                banks 0, 1 and 7 into the channel of the
+                neighbouring pair. Its input net then runs
+                about 68 um from its own bank's tree instead
+                of 45 um, about 6 ps later by the step's own
+                wire figure (0.002 ps per um2), after the
+                second pass has measured it.
+R9-10  minor    The requirements ask for 62% starting          The specification states that the die limit of reading; the floorplan check (utilization
+                utilization, and the plan starts at 69.1%      release 3.0 takes the place of the 62%         69.1%)
+                without saying what replaced that figure. At   starting utilization, and cites the customer's
+                62% the 51,282 um2 of cells and macros need a  change that set it.
+                core of 82,700 um2, more than the 75,500 um2
+                die limit, so the two cannot both hold.
+R9-11  minor    Parts of the specification still describe      The sentences are rewritten for the compact    reading; ``make ir-pictures`` on the first
+                releases 1.x and 2.x. The units table puts the outline: the distribution register and the     compact layout
+                distribution register in the spine, the        clock root in the south strip, the trunk along
+                clocking section runs the clock north in the   the strip and up the logic channels, 224 ps in
+                spine, the distribution budget counts from the the CMP budget and M6 for the crossing. The
+                spine, and the CMP budget leaves about 340 ps, maps are replaced from the first compact
+                its figure at 833.3 ps (224 ps at 714.2 ps).   layout.
+                The pattern words cross the sharer column on
+                M6 alone, because M5 and M7 run north and
+                south and M4 lies under the macro obstruction.
+                The drop maps are route-5's.
+R9-12  minor    The integration notes still give release 2.1's The integration notes take the new outline,    reading; the floorplan check (release
+                block: 366.498 x 228.960 um, release 1.2's pin pin table, bump points and drop share, and the outline, release pin positions)
+                places (``req_valid`` at x 183.084 um), the    pin table names the run and commit that it was
+                spine, 35 bumps a rail and a parent share of   written from.
+                1.58% on VSS. The compact die is 347.328 x
+                217.080 um, its south pins run from x 157.74
+                to 190.96 um, it has 28 VDD and 24 VSS bumps,
+                and about 1.3% is left to the parent on VSS.
+                The floorplan check's pin table names no run
+                or commit as its source.
+R9-13  minor    The compact sign-off level holds full-load     The specification estimates the compact        full-load power of the first compact layout
+                power, macros included, to 116.53 mW, the old  layout's power against the goal, with the      (the power goal of sign-off)
+                outline's figure, with no margin, and the plan shorter trunk and global nets set against the
+                gives no estimate against it. The pattern      crossings, and the first compact layout's
+                crossings alone add about 5 fF to each of the  full-load run is recorded against it.
+                1,024 pattern read and write nets, about 0.2
+                mW at full load (0.0625 toggles a cycle, 0.7
+                V, 1.4 GHz), about 2% of the standard-cell
+                power.
 ====== ======== ============================================== ============================================== =============================================
 
 The directed cases named in the last column are in ``tests/cases``, in the format that

@@ -52,7 +52,7 @@ Units
 Unit                    Module                 Function
 ======================= ====================== ========================================================
 intake                  ``sf_intake``          input register, two-entry skid buffer, bank hash, credit
-                                               check, distribution register in the spine
+                                               check, distribution register
 bank queue              ``sf_bank_queue``      per-bank FIFO of 4 requests
 bank                    ``sf_bank``            slot rule, set-valid vector, RD, CMP and UPD stages
 tag match               ``sf_tag_match``       tag parity and the 8-way compare
@@ -77,7 +77,7 @@ Request path
 ------------
 
 The intake registers a request on the edge that accepts it. Its bank is hashed from the registered
-address, and the request moves from the skid buffer to the distribution register in the spine only
+address, and the request moves from the skid buffer to the distribution register only
 when its bank has a queue credit. The intake holds 4 credits per bank, one for each queue entry,
 and the bank returns one when it dequeues. A full bank queue therefore stops only the intake, and
 ``req_ready`` falls when the skid buffer is full. When the bank queue is empty and the issue slot is
@@ -320,8 +320,9 @@ of a counter has a gate below the counter unit's gate, so that a request clocks 
 and not the other counters. The hazard, entry-state and set-valid gates drive 484, 88 and 256
 flops, so they have leaf buffers of their own, and synthesis adds no gate below the hazard gate.
 
-The clock enters on the south edge at the spine, runs north in the spine and branches to the four
-channels, where each bank's gates start the bank's trees. Every clock buffer and gate is SLVT. The
+The clock enters on the south edge between the two middle macro columns, runs along the south
+strip and up the logic channels and the middle channel, where each bank's gates start the bank's
+trees. Every clock buffer and gate is SLVT. The
 SRAM clock pins hang on the pipeline gate's tree through a strong buffer each, on the net whose
 arrival is nearest the mean of the bank's registers. Insertion delay at SS must stay within 380 ps,
 every gating level included, and skew within 60 ps. The stages below are those of a bank 7 hazard
@@ -363,7 +364,10 @@ utilization at the floorplan                69.1%
 
 The core takes the largest whole number of rows under the height limit and the width that keeps
 the ratio at 1.6, in whole sites. The utilization follows from the synthesized area and is no
-longer a free choice. Cells take 16% of the core and the macros 53%.
+longer a free choice. Cells take 16% of the core and the macros 53%. The requirements' starting
+utilization of 62% cannot be kept in this outline: at the synthesized area it needs a core of
+82,700 um2, and the die limit leaves 74,184 um2. The compact outline starts at 69.1%, and this
+departure from the requirements stays listed as open.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -381,7 +385,7 @@ one channel. The tag and sharer words (256 and 128 bits) meet in the compare, th
 and the update, so each bank pair's tag and sharer columns face one logic channel. The pattern
 RAMs of four banks share a column, two to a tier, which stands back to back with a sharer column
 and faces a routing channel of 4 um, the width of the two halos. The pattern words reach the
-bank's logic channel over the sharer column on M5 to M7, which the macros leave free, about 35 um
+bank's logic channel on M6 over the sharer column, which the macros leave free, about 35 um
 from pin edge to pin edge for every bank.
 
 =================== ============ =========== ============ ======================================
@@ -450,7 +454,7 @@ one TIELO that ties every input. Outputs are left open. The spare stage runs aft
 finds the logic regions from the placed cells, lays a grid over them at the pitch that makes the
 groups about 1% of the standard-cell area, and adds groups until no placed cell lies more than
 36 um from one, so that the cells that the tree and repair add later still lie within 40 um.
-Every bank's region, the spine and the register block hold groups. The groups are legalized,
+Every bank's region, the south strip and the register block hold groups. The groups are legalized,
 their cells locked in place, and every cell but the flop is kept from repair.
 
 The flops are outside the scan chains. Their clocks are left open until the tree stands, and the
@@ -492,9 +496,11 @@ Budgets
 Budget            Plan
 ================= =================================================================================
 CMP path          SRAM clock to output 240 ps with derate, parity and compare 150 ps, wire 50 ps,
-                  setup and uncertainty 50 ps, which leaves about 340 ps
-distribution      about 350 um from the spine to the farthest bank's SRAM inputs in one cycle, or a
-                  repeater stage from the two spare latency stages
+                  setup and uncertainty 50 ps, which leaves about 340 ps at 833.3 ps and about
+                  224 ps at 714.2 ps
+distribution      about 350 um from the distribution register to the farthest bank's SRAM inputs in
+                  one cycle (336 um in the compact outline), or a repeater stage from the two spare
+                  latency stages
 ports             input and output registers beside the south pins; a 300 ps input budget leaves
                   about 480 ps inside the block
 clock gating      at least 95% of flops behind a gate
