@@ -155,3 +155,23 @@ $(QUARTER_REFUSAL_DIR)/sim.pass: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
 
 .PHONY: quarter-refusal
 quarter-refusal: $(QUARTER_REFUSAL_DIR)/sim.pass
+
+# A surplus answer in the cycle right after the last one due must be dropped and counted in
+# CNT_DROPPED. The testbench plays that case alone. poppy exits 0 after a bench failure, so only
+# the log is judged.
+SURPLUS_RUN_DIR = $(SIM_DIR)/surplus_count
+SURPLUS_RUN_CASE = tests/cases/dirty_shared_surplus_next.hex
+
+$(SURPLUS_RUN_DIR)/sim.pass: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(SURPLUS_RUN_CASE)
+	@mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(@D)/files.f
+	rm -f $@
+	$(SIM_RUN) -f $(@D)/files.f --top sf_slice_tb --seed $(SIM_SEED) --threads $(THREADS) -nospecify \
+		+seed=$(SIM_SEED) +test=replay +case=$(SURPLUS_RUN_CASE) $(BENCH_PERIOD) > $(@D)/sim.log 2>&1 \
+		|| { tail -30 $(@D)/sim.log; exit 1; }
+	@if grep '^BENCH FAIL' $(@D)/sim.log; then echo "surplus count: BENCH FAIL in $(@D)/sim.log"; exit 1; fi
+	@grep -q '^BENCH PASS$$' $(@D)/sim.log || { tail -30 $(@D)/sim.log; echo "no BENCH PASS in $(@D)/sim.log"; exit 1; }
+	grep -h '^BENCH PASS$$' $(@D)/sim.log > $@
+
+.PHONY: surplus-count
+surplus-count: $(SURPLUS_RUN_DIR)/sim.pass
