@@ -14,7 +14,9 @@ module sf_grant_out_released #(
 );
 
   logic                             gated_clk;
+  logic                             pulse_clk;
   logic                             wake;
+  logic                             pulse_wake;
 
   logic [NUM_BANKS-1:0][1:0][15:0]  entry_data;
   logic [NUM_BANKS-1:0][1:0]        entry_count;
@@ -31,18 +33,29 @@ module sf_grant_out_released #(
   logic [NUM_BANKS-1:0]             push;
   logic [NUM_BANKS-1:0]             pop;
 
-  // gate
+  // gates
+  // The grant valid and the credits clear in the cycle after a grant. They have a small gate of
+  // their own, so that the unit gate opens only in cycles with a candidate.
   assign wake = !rst_n
               | (|bank_gnt_valid)
-              | (|stored)
-              | gnt_valid
-              | (|bank_gnt_credit);
+              | (|stored);
 
   sf_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (wake),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
+  );
+
+  assign pulse_wake = wake
+                    | gnt_valid
+                    | (|bank_gnt_credit);
+
+  sf_clock_gate u_pulse_gate (
+    .clk         (clk),
+    .enable      (pulse_wake),
+    .test_enable (scan_en),
+    .gated_clk   (pulse_clk)
   );
 
   // candidates
@@ -123,17 +136,19 @@ module sf_grant_out_released #(
   end
 
   // grant register
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge pulse_clk) begin
     if (!rst_n) begin
       gnt_valid <= 1'b0;
+    end else if ((|candidate) || gnt_valid) begin
+      gnt_valid <= |candidate;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
       above <= '0;
-    end else begin
-      if ((|candidate) || gnt_valid) begin
-        gnt_valid <= |candidate;
-      end
-      if (|candidate) begin
-        above <= above_next;
-      end
+    end else if (|candidate) begin
+      above <= above_next;
     end
   end
 
@@ -144,7 +159,7 @@ module sf_grant_out_released #(
   end
 
   // credits
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge pulse_clk) begin
     if (!rst_n) begin
       bank_gnt_credit <= '0;
     end else if ((|candidate) || (|bank_gnt_credit)) begin

@@ -24,6 +24,7 @@ module sf_intake_released #(
 
   logic                        gated_clk;
   logic                        data_clk;
+  logic                        word_clk;
   logic                        wake;
 
   logic                        ready;
@@ -97,10 +98,19 @@ module sf_intake_released #(
     end
   end
 
+  // The wide registers hang on a gate of their own, because the intake gate stays open for the
+  // credit and distribution cycles of every request.
+  sf_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (accept | push | move),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   // The input word loads only on an accepted transfer. Its enable comes late from the port, so
-  // synthesis would keep it as a multiplexer, and the word would take every edge of the intake.
+  // synthesis would keep it as a multiplexer.
   sf_clock_gate u_data_gate (
-    .clk         (gated_clk),
+    .clk         (word_clk),
     .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
@@ -149,7 +159,7 @@ module sf_intake_released #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge word_clk) begin
     for (int entry = 0; entry < 2; entry++) begin
       if (push && skid_write == 1'(entry)) begin
         skid_data[entry] <= in_data;
@@ -194,7 +204,7 @@ module sf_intake_released #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge word_clk) begin
     if (move) begin
       dist_data <= head_data;
     end
