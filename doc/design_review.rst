@@ -303,8 +303,8 @@ R7-13  none     Worked through and right: an entry freed and   None needed.     
                 op_promote now reads 0 for a freed entry, but
                 only a pattern op uses it, and that op issues
                 from a ready entry.
-R7-14  none     Worked through and right: a surplus response   None needed.                                   reading. ``backpressure`` and ``core_reset``
-                right behind the last one due. It passes the                                                  send responses to idle and dead IDs, but no
+R7-14  none     Worked through and right: a surplus response   None needed for the ignore. R8-5 later adds    reading. ``backpressure`` and ``core_reset``
+                right behind the last one due. It passes the   the count that it lacked.                      send responses to idle and dead IDs, but no
                 tracker's check a cycle earlier and reaches                                                   case sends one right behind the last response
                 the entry when done is 1 (grant held or op                                                    due.
                 tracked) or valid is 0 (entry freed), so it is
@@ -347,11 +347,11 @@ R8-4   none     Worked through and right: a DirtyShared answer None needed.     
                 the core is in reset, and the entries are
                 cleared, so the answer counts nowhere and the
                 ID's next snoop is decided by its own answer.
-R8-5   minor    A surplus answer in the cycle right after the  Open. The fix needs each entry's last answer   ``migratory`` (``dirty_shared_surplus.hex``,
-                last one due is ignored but not counted in     in the tracker's check, a term for each of the two cycles late, passes); ``make
-                CNT_DROPPED, which the interface asks for. The 64 entries, which no metal-only change can     surplus-count``
-                tracker checks liveness a cycle before the     take. The case stays as a listed miss.         (``dirty_shared_surplus_next.hex``, fails)
-                entry takes the last answer. Release 2.0 does
+R8-5   minor    A surplus answer in the cycle right after the  Fixed in commit a0d6393. Each entry reports    ``migratory`` (``dirty_shared_surplus.hex``,
+                last one due is ignored but not counted in     that one answer is still due, from its due     two cycles late); ``make surplus-count``
+                CNT_DROPPED, which the interface asks for. The flops, and the tracker takes a response to the (``dirty_shared_surplus_next.hex``, passes,
+                tracker checks liveness a cycle before the     entry that it is delivering the last answer to and fails on release 2.1's RTL)
+                entry takes the last answer. Release 2.0 does  as not live, in the same cycle as before.
                 the same, and R7-14 judged only that the
                 answer is ignored. A surplus two or more
                 cycles later is dropped and counted, and no

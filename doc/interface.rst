@@ -148,7 +148,10 @@ code outside the table. The directory entry never depends on the response, in an
 
 A response whose ID is not live is dropped and counted in CNT_DROPPED. An ID is not live when its
 upper six bits are not zero, its bank is not below ``NUM_BANKS``, or its entry is not waiting for
-responses. Responses that arrive while the core domain is in reset are ignored.
+responses. An entry stops waiting with its last response due, so a surplus response is dropped and
+counted even in the cycle right after that one. Releases 2.1 and earlier ignore a surplus response
+in that cycle without counting it. Responses that arrive while the core domain is in reset are
+ignored.
 
 Rules for the cores
 -------------------
@@ -430,7 +433,7 @@ Where requests meet
      - Each is matched by its ID. The order is free.
    * - A response and a new snoop to the same core are in flight.
      - The order is free.
-   * - A response arrives for an ID that is no longer live (late, after a core reset).
+   * - A response arrives for an ID that is no longer live (surplus, late, after a core reset).
      - Dropped and counted in CNT_DROPPED.
    * - An APB access meets a core reset.
      - pslverr as in the APB table. Every access that does not reach the core domain completes normally.

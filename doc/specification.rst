@@ -162,6 +162,15 @@ Eight entries a bank sustain the full rate while responses return within 64 cycl
 the bank's vector of live entries, and delivers {entry, response} to the bank. A response with no
 live ID is dropped and counted.
 
+The check comes one cycle ahead of the delivery, and an entry takes its last response at the end
+of the cycle in which that response is delivered. Each victim buffer entry therefore also reports
+that exactly one response is still due (its due count is 1), and the tracker takes a response to
+the entry that it is delivering to in the same cycle as not live when that flag is set. A surplus
+response right behind the last one due is then dropped and counted like any later one. The flag is
+decoded from the due count's own flops, so it needs no register and nothing to clear when an entry
+is freed or reused, and the check stays in its one cycle. Releases 2.1 and earlier lack the flag,
+so the entry ignores such a response and nothing counts it.
+
 Memories
 --------
 
