@@ -61,7 +61,7 @@ ECO_VARS := SETUP_MARGIN HOLD_MARGIN HOLD_CELLS SRAM_HOLD_SETUP_ROOM SRAM_HOLD_S
 FINAL_VARS := GDS_FILES LAYER_MAP
 VIEWS_VARS := DECAP_CELLS FILL_CELLS TAP_CELL_NAME TT_LIB_FILES
 
-.PHONY: stitch cts route eco final views
+.PHONY: stitch cts route eco final views delay-cells
 
 $(FLOW_DIR)/scan_stitch.stamp: FORCE $(FLOW_DIR)/2_spare.odb
 	$(call content_stamp,$@,flow/setup.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(FLOW_DIR)/2_spare.odb,$(call settings,SCAN_STITCH_VARS))
@@ -132,6 +132,33 @@ $(FLOW_DIR)/4_cts_clock.rpt: $(FLOW_DIR)/4_cts.odb scripts/clock_report.tcl
 
 $(FLOW_DIR)/5_route_clock.rpt: $(FLOW_DIR)/5_route.odb scripts/clock_report.tcl
 	$(call clock_report,$<,$(FLOW_DIR)/5_route.spef,$@)
+
+# delay and hold cells of the final layout, by the input that each serves
+# The check must then pass a small excerpt at its own count and fail it one cell lower, and fail
+# an excerpt in which a hold cell drives a clock pin.
+DELAY_CELL_LIMIT := 4000
+# names that hold repair gives the buffers it adds
+DELAY_CELL_PREFIXES := hold sram_hold all_hold
+DELAY_CELLS = python3 scripts/delay_cells.py --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+	--prefix $(DELAY_CELL_PREFIXES) --lockup-cell $(SCAN_LOCKUP_CELL)
+DELAY_CELL_CLASSES := 'SRAM data' 'SRAM address' 'SRAM enables' 'scan shift' 'register to register'
+
+$(FLOW_DIR)/6_final_delay_cells.rpt: $(FLOW_DIR)/6_final.odb scripts/delay_cells.py
+	$(DELAY_CELLS) --def $(FLOW_DIR)/6_final.def --limit $(DELAY_CELL_LIMIT) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+delay-cells: $(FLOW_DIR)/6_final_delay_cells.rpt
+	$(DELAY_CELLS) --def tests/cases/delay_cells_excerpt.def --limit 5 > $(FLOW_DIR)/delay_cells_excerpt.log \
+		|| { cat $(FLOW_DIR)/delay_cells_excerpt.log; exit 1; }
+	for class in $(DELAY_CELL_CLASSES); do \
+		grep -qE "^$$class[^0-9]* 1 " $(FLOW_DIR)/delay_cells_excerpt.log || { echo "excerpt: $$class does not hold its one cell"; exit 1; }; \
+	done
+	$(DELAY_CELLS) --def tests/cases/delay_cells_excerpt.def --limit 4 > $(FLOW_DIR)/delay_cells_limit.log; \
+		test $$? -eq 1 && grep -q "over the limit of 4" $(FLOW_DIR)/delay_cells_limit.log
+	$(DELAY_CELLS) --def tests/cases/delay_cells_unserved.def --limit $(DELAY_CELL_LIMIT) > $(FLOW_DIR)/delay_cells_unserved.log; \
+		test $$? -eq 1 && grep -q "cannot be classified" $(FLOW_DIR)/delay_cells_unserved.log
+	@echo "delay cells: the excerpt counted right, and both faulty inputs failed"
 
 stitch: $(FLOW_DIR)/3_scan.odb
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts_clock.rpt
