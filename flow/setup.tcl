@@ -97,10 +97,13 @@ proc report_scenes {} {
 # hold repair
 # The delay cells are barred everywhere else, since their slow edges serve no data path. Hold
 # repair may use them, because one gives the delay of several buffers in less area.
+# The router's hold repair also pads ends that already meet the margin narrowly unless told
+# not to. On the global routes that put 2,400 cells, 1,600 of them at SRAM inputs, in front of
+# 15 ends that missed the margin.
 proc repair_hold {} {
   unset_dont_use $::env(HOLD_CELLS)
   repair_branch_hold $::env(HOLD_MARGIN) sram
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
   set_dont_use $::env(HOLD_CELLS)
 }
 
@@ -123,25 +126,33 @@ proc repair_branch_hold {margin ends_kind} {
   set left 0
 
   # a later pass adds to what one cell left short
+  # An endpoint comes once for every scene that times it, and the functional and shift modes
+  # both time the SRAM inputs, so only its worst path is kept. Mended once for each scene, every
+  # SRAM input took two cells where one served.
   for {set pass 1} {$pass <= 3} {incr pass} {
-    set ends {}
+    set ends [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $margin] {
       set pin [get_property $path endpoint]
-      if {![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> inst_name]} {
+      set name [get_full_name $pin]
+      if {![regexp {^(.*)/[^/]+$} $name -> inst_name]} {
         continue
       }
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL" || ($ends_kind eq "sram" && ![[$inst getMaster] isBlock])} {
         continue
       }
-      lappend ends [list $pin [get_property $path slack] [get_property $path points]]
+      set slack [get_property $path slack]
+      if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 1]} {
+        dict set ends $name [list $pin $slack [get_property $path points]]
+      }
     }
-    if {[llength $ends] == 0} {
+    if {[dict size $ends] == 0} {
       break
     }
     set left 0
-    foreach end $ends {
+    set taken [dict create]
+    foreach end [lsort -real -index 1 [dict values $ends]] {
       lassign $end pin slack points
       set need [expr {$margin - $slack}]
       set cell [lindex $::env(SRAM_HOLD_STEPS) end]
@@ -169,6 +180,13 @@ proc repair_branch_hold {margin ends_kind} {
         incr left
         continue
       }
+
+      # Ends that share a branch take one cell on it, sized for the worst of them, and the next
+      # pass times the others again.
+      if {[dict exists $taken [get_full_name $target]]} {
+        continue
+      }
+      dict set taken [get_full_name $target] 1
       insert_buffer -buffer_cell $cell -load_pins [get_full_name $target] \
         -buffer_name ${ends_kind}_hold -net_name ${ends_kind}_hold
       incr inserted
