@@ -27,19 +27,23 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) \
   -no_gate_clones
 
 # srams on the register tree
-# Each SRAM gets a strong buffer of its own at its clock pin. The buffer is driven from the net of
-# its bank's gated tree whose arrival brings the SRAM nearest the mean arrival of the bank's
-# registers. Most registers of a bank sit below second-level gates, so the register leaf nearest
+# Each SRAM gets a strong buffer of its own at its clock pin, driven from a net of its bank's
+# gated tree. Most registers of a bank sit below second-level gates, so the register leaf nearest
 # a macro can lie deep in the tree, and hung there the SRAMs were the latest sinks by 120 ps.
+# The short paths into the SRAM write data start at the hazard registers and pass one gate,
+# which at FF falls short of the SRAM's 50 ps hold by up to 30 ps. The SRAMs are therefore
+# clocked at the early end of their bank's register arrivals and the hazard registers at the
+# late end, so that the spread of the bank's window covers that hold instead of a delay cell on
+# every data bit.
 # The first pass estimates the buffer and its wire. A second pass tries, for every SRAM that
 # missed by more than the tolerance, the nets of the tree around its estimate and, where it came
-# early, weaker buffers, and keeps what it measures nearest the mean. Each try is timed again.
+# early, weaker buffers, and keeps what it measures nearest the target. Each try is timed again.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 proc pin_arrival {iterm} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  return [get_property $pin arrival_max]
+  return [get_property $pin arrival_max_rise]
 }
 
 proc tree_nets {net} {
@@ -66,38 +70,51 @@ proc net_driver {net} {
   return ""
 }
 
-proc register_target {prefix} {
-  set total 0.0
-  set count 0
+# registers of a bank, the hazard registers and clock gates left out, by clock arrival
+proc bank_arrivals {prefix} {
+  set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string first $prefix [$inst getName]] != 0 || [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+    set name [$inst getName]
+    if {[string first $prefix $name] != 0 || [[$inst getMaster] findMTerm GCLK] ne "NULL"
+        || [string match $::env(HAZARD_REGISTERS) $name]} {
       continue
     }
     set clock [$inst findITerm CLK]
-    if {$clock eq "NULL"} {
-      continue
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      lappend arrivals [pin_arrival $clock]
     }
-    set total [expr {$total + [pin_arrival $clock]}]
-    incr count
   }
-  if {$count == 0} {
+  if {[llength $arrivals] == 0} {
     error "no registers under $prefix"
   }
-  return [expr {$total / $count}]
+  return [lsort -real $arrivals]
+}
+
+proc percentile {values share} {
+  return [lindex $values [expr {int(round($share / 100.0 * ([llength $values] - 1)))}]]
 }
 
 # candidate nets with their driver's arrival and place
+# Only nets whose driver lies within reach of the SRAM are taken. A longer wire was routed on
+# the upper layers and came out up to 14 ps faster than estimated, which made the SRAMs the
+# earliest sinks of the routed tree.
 set buffer_delay $::env(CTS_SRAM_BUFFER_DELAY)
 set wire_delay $::env(CTS_SRAM_WIRE_DELAY)
 set tolerance $::env(CTS_SRAM_TOLERANCE)
+set reach $::env(CTS_SRAM_REACH)
 set db [ord::get_db]
+set windows [dict create]
 set placements {}
 foreach entry $sram_clocks {
   lassign $entry inst net
   regexp {^(.*u_bank\.)} [$inst getName] -> prefix
-  set target [register_target $prefix]
+  if {![dict exists $windows $prefix]} {
+    dict set windows $prefix [bank_arrivals $prefix]
+  }
+  set target [percentile [dict get $windows $prefix] $::env(CTS_SRAM_PERCENTILE)]
   lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
   set candidates {}
+  set nearest {}
   foreach candidate [tree_nets $net] {
     set driver [net_driver $candidate]
     if {$driver eq ""} {
@@ -106,7 +123,17 @@ foreach entry $sram_clocks {
     lassign [[$driver getInst] getLocation] x y
     set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set estimate [expr {[pin_arrival $driver] + $buffer_delay + $wire_delay * $length * $length}]
-    lappend candidates [list $candidate $estimate]
+    if {$length <= $reach} {
+      lappend candidates [list $candidate $estimate]
+    }
+    if {$nearest eq "" || $length < [lindex $nearest 2]} {
+      set nearest [list $candidate $estimate $length]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    puts [format "cts: %s has no tree net within %s um, the nearest lies %.1f um away" \
+      [$inst getName] $reach [lindex $nearest 2]]
+    lappend candidates [lrange $nearest 0 1]
   }
   lappend placements [list $inst $target $candidates]
 }
@@ -193,13 +220,122 @@ foreach placement $placements {
   $buffer swapMaster [lindex $best 1]
   incr moved
 }
+puts "cts: $moved SRAM clock buffers moved in the second pass"
+
+# hazard registers at the late end
+# The hazard registers of a bank hang below one gate of their own. Buffers go ahead of that
+# gate's clock pin, one at a time and each in the size that brings the latest hazard register
+# nearest the late end of the bank's window without passing it. A stage that passes it in every
+# size is taken out again.
+proc register_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc latest_arrival {iterms} {
+  estimate_parasitics -placement
+  set latest -1e9
+  foreach iterm $iterms {
+    set latest [expr {max($latest, [pin_arrival $iterm])}]
+  }
+  return $latest
+}
+
+proc delay_gate {gate master index} {
+  set block [ord::get_db_block]
+  set name "[$gate getName]_delay_$index"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set clock [$gate findITerm CLK]
+  set upstream [$clock getNet]
+  $clock disconnect
+  $clock connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $upstream
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc undelay_gate {gate buffer} {
+  set net [[$buffer findITerm Y] getNet]
+  set upstream [[$buffer findITerm A] getNet]
+  set clock [$gate findITerm CLK]
+  $clock disconnect
+  $clock connect $upstream
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+set delayed 0
+estimate_parasitics -placement
+foreach prefix [dict keys $windows] {
+  set late [percentile [bank_arrivals $prefix] $::env(CTS_HAZARD_PERCENTILE)]
+  set clocks {}
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first $prefix $name] != 0 || ![string match $::env(HAZARD_REGISTERS) $name]
+        || [[$inst getMaster] findMTerm GCLK] ne "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    lappend clocks $clock
+    set gate [register_gate $clock]
+    if {$gate ne ""} {
+      dict set gates [$gate getName] $gate
+    }
+  }
+  if {[dict size $gates] != 1} {
+    error "the hazard registers under $prefix hang below [dict size $gates] gates, not one"
+  }
+  set gate [lindex [dict values $gates] 0]
+  set before [latest_arrival $clocks]
+  set latest $before
+  set stages 0
+  while {$stages < $::env(CTS_HAZARD_STAGES) && $latest < $late} {
+    set buffer [delay_gate $gate [lindex $::env(CTS_HAZARD_BUFFERS) 0] $stages]
+    set best ""
+    foreach master $::env(CTS_HAZARD_BUFFERS) {
+      $buffer swapMaster [$db findMaster $master]
+      set try [latest_arrival $clocks]
+      if {$try <= $late && ($best eq "" || $try > [lindex $best 1])} {
+        set best [list $master $try]
+      }
+    }
+    if {$best eq ""} {
+      undelay_gate $gate $buffer
+      break
+    }
+    $buffer swapMaster [$db findMaster [lindex $best 0]]
+    set latest [lindex $best 1]
+    incr stages
+    incr delayed
+  }
+  puts [format "cts: %s hazard registers latest %.1f ps, %.1f ps before, late end %.1f ps, %d buffers ahead of %s" \
+    $prefix $latest $before $late $stages [$gate getName]]
+}
+
 estimate_parasitics -placement
 foreach placement $placements {
   lassign $placement inst target
-  puts [format "cts: %s clock %.1f ps against a register mean of %.1f ps" \
+  puts [format "cts: %s clock %.1f ps against an early end of %.1f ps" \
     [$inst getName] [pin_arrival [$inst findITerm clk]] $target]
 }
-puts "cts: $moved SRAM clock buffers moved in the second pass"
+puts "cts: $delayed buffers ahead of hazard register gates"
 
 # spare flops on the register leaves
 # Each spare flop takes the clock of the nearest leaf net that clocks registers, so that a
