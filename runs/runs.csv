@@ -48,3 +48,4 @@ eco-2,release 2.1 ECO on route-7,metal-only ECO stage (2 spare cells; M1 to M3 m
 timing-1p2g-2,ECO layout at 833.3 ps,timing checks of sf_slice (1.2 GHz) (8 passed; PARTIAL by design),+104.5,0,+8.5 (FF),,0,53111,timing-1p2g-2.rst
 signoff-9,ECO layout and route-7 from a clean clone of 177ebd0,whole sign-off of sf_slice_eco2 and sf_slice_1p4g (both SIGNOFF PASS),+29.1,0,+8.5 (FF),,0,53111,signoff-9.rst
 release-5,ECO layout at 57b03fa,release run of sf_slice_eco2 (SIGNOFF PASS) and hand-off package,+29.1,0,+8.5 (FF),,0,53111,release-5.rst
+hold-1,434d11d netlist (71236 cells) on the old outline,final layout and sign-off slack/clocks/electrical of sf_slice_1p4g (PARTIAL by design),+43.9,0,+2.9 (FF),,0,52576,hold-1.rst
