@@ -37,7 +37,7 @@ CI_CHECKS_0 = quarter-refusal sram-enables surplus-count
 CI_CHECKS_1 = equiv-synth reset-x
 CI_CHECKS_2 = signoff-early check-floorplan check-power-sources macro-straps
 CI_CHECKS_3 = scan-shift
-CI_CHECKS_4 = spare-cells equiv-5_route
+CI_CHECKS_4 = spare-cells equiv-5_route delay-cells
 
 CI_FLOW_PARTS = ci-flow-1 ci-flow-2 ci-flow-3 ci-flow-4
 CI_CHECKS_PARTS = ci-checks-0 ci-checks-1 ci-checks-2 ci-checks-3 ci-checks-4
@@ -124,7 +124,7 @@ FINAL_LAYOUT = TARGET_DB=$(FLOW_DIR)/6_final.odb TARGET_DEF=$(FLOW_DIR)/6_final.
 
 # the project's own scripts on the final layout
 FINAL_CHECKS = views targets check-targets power-groups macro-straps ir-map reset-x scan-shift sram-enables equiv-6_final final-clock \
-	final-check-floorplan final-spare-cells route-gate check-power-sources
+	final-check-floorplan final-spare-cells route-gate check-power-sources delay-cells
 
 # the floorplan check against the released pin table and the spare-cell check, on the final layout
 .PHONY: final-check-floorplan final-spare-cells

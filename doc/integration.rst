@@ -110,21 +110,21 @@ are those of release 1.0, and route-7's are the same. Buses run from bit 0 at th
 ======================== ===== ===== ====== ======= ================= ===========
 Pins                     Dir   Bits  Edge   Layer   Position um       Pitch um
 ======================== ===== ===== ====== ======= ================= ===========
-``srsp_data[15:0]``      in    16    south  M5      x 167.340-170.220 0.192
-``srsp_valid``           in    1     south  M5      x 170.412
-``req_data[63:0]``       in    64    south  M5      x 170.604-182.700 0.192
-``req_ready``            out   1     south  M5      x 182.892
-``req_valid``            in    1     south  M5      x 183.084
-``clk``                  in    1     south  M5      x 183.276
-``rst_n``                in    1     south  M5      x 183.468
-``gnt_data[15:0]``       out   16    south  M5      x 183.660-186.540 0.192
-``gnt_valid``            out   1     south  M5      x 186.732
-``snp_addr[39:0]``       out   40    south  M5      x 186.924-194.412 0.192
-``snp_opcode[1:0]``      out   2     south  M5      x 194.604-194.796 0.192
-``snp_ready``            in    1     south  M5      x 194.988
-``snp_target[15:0]``     out   16    south  M5      x 195.180-198.060 0.192
-``snp_txn_id[11:0]``     out   12    south  M5      x 198.252-200.364 0.192
-``snp_valid``            out   1     south  M5      x 200.556
+``srsp_data[15:0]``      in    16    south  M5      x 157.740-160.620 0.192
+``srsp_valid``           in    1     south  M5      x 160.812
+``req_data[63:0]``       in    64    south  M5      x 161.004-173.100 0.192
+``req_ready``            out   1     south  M5      x 173.292
+``req_valid``            in    1     south  M5      x 173.484
+``clk``                  in    1     south  M5      x 173.676
+``rst_n``                in    1     south  M5      x 173.868
+``gnt_data[15:0]``       out   16    south  M5      x 174.060-176.940 0.192
+``gnt_valid``            out   1     south  M5      x 177.132
+``snp_addr[39:0]``       out   40    south  M5      x 177.324-184.812 0.192
+``snp_opcode[1:0]``      out   2     south  M5      x 185.004-185.196 0.192
+``snp_ready``            in    1     south  M5      x 185.388
+``snp_target[15:0]``     out   16    south  M5      x 185.580-188.460 0.192
+``snp_txn_id[11:0]``     out   12    south  M5      x 188.652-190.764 0.192
+``snp_valid``            out   1     south  M5      x 190.956
 ``scan_en``              in    1     west   M6      y 2.128
 ``scan_in[15:0]``        in    16    west   M6      y 2.384-6.224     0.256
 ``scan_out[15:0]``       out   16    west   M6      y 6.480-10.320    0.256
