@@ -331,9 +331,13 @@ flops, so they have leaf buffers of their own, and synthesis adds no gate below 
 
 The clock enters on the south edge between the two middle macro columns, runs along the south
 strip and up the logic channels and the middle channel, where each bank's gates start the bank's
-trees. Every clock buffer and gate is SLVT. The
-SRAM clock pins hang on the pipeline gate's tree through a strong buffer each, on the net whose
-arrival is nearest the mean of the bank's registers. Insertion delay at SS must stay within 380 ps,
+trees. Every clock buffer and gate is SLVT. The SRAM clock pins hang on the pipeline gate's tree
+through a strong buffer each, on a tree net within 100 um whose arrival is nearest the early end of
+the bank's register arrivals (the 2nd percentile). The hazard registers, which launch the short
+paths into the SRAM write data, sit at the late end: a bank whose hazard registers come earlier
+than the 99th percentile gets a buffer ahead of its hazard gate. The spread of the bank's window
+then covers most of the SRAMs' 50 ps hold, where a delay cell on every data bit did before
+(run hold-1). Insertion delay at SS must stay within 380 ps,
 every gating level included, and skew within 60 ps. The stages below are those of a bank 7 hazard
 register on the routed layout of run gating-3:
 
@@ -541,9 +545,10 @@ left for detours at 714.2 ps                 about 29
 ============================================ ===============
 
 The hazard register and the SRAM clock pins sit on different branches below the bank pipeline
-gate, so the loop's write into the SRAM sees their skew. The tree step hangs each SRAM's clock
-buffer on the net of its bank's tree whose arrival is nearest the mean of the bank's registers,
-and reports each SRAM against that mean.
+gate, so the loop's write into the SRAM sees their skew. Since release 3.0 the SRAM is clocked at
+the early end of the bank's window and the hazard register at the late end, which takes from the
+loop's setup what it gives to the SRAM's hold. The tree step reports each SRAM and each bank's
+hazard registers against their targets.
 
 The IR-drop limit is 3% per rail at 1.25 times full-load power. Static drop is linear in current,
 so the limit at full load is 3% / 1.25 = 2.4%. At 1.2 GHz the macros count at 6 mW (tag), 3.5 mW
