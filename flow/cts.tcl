@@ -256,7 +256,8 @@ proc delay_gate {gate master index} {
   set block [ord::get_db_block]
   set name "[$gate getName]_delay_$index"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  # a net may not share its name with a cell, or the written netlist cannot be read back
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   set clock [$gate findITerm CLK]
   set upstream [$clock getNet]
@@ -397,6 +398,11 @@ define_scene shift_ff -mode shift -liberty $::env(FF_LIB_FILES)
 # Hold is repaired with both corners and both modes loaded, so one buffer serves every scene.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# power recovery
+# Sized down ahead of hold repair, so that the hold cells are chosen against the final drive
+# strengths.
+repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $::env(RECOVER_MARGIN)
 report_hold_endpoints $::env(HOLD_MARGIN)
 set before [cell_names]
 repair_hold

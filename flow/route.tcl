@@ -30,7 +30,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # The compact outline's longer request and hazard nets took more and larger buffers than the old
 # one. Cells on paths with slack beyond the setup margin are sized down or moved to a higher
 # threshold voltage, so that full-load power stays within the old outline's.
-repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $::env(SETUP_MARGIN)
+repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $::env(RECOVER_MARGIN)
 set before [cell_names]
 repair_hold
 report_hold_buffers $before
