@@ -1,7 +1,8 @@
 Integration
 ===========
 
-``sf_slice`` is a hard block of 366.498 x 228.960 um with its 24 SRAM macros placed flat. A
+``sf_slice`` is a hard block of 347.328 x 217.080 um (75,398 um2) with its 24 SRAM macros placed
+flat. A
 cluster's snoop filter places 16 slices and the chip 64. The interface document gives what is seen
 at the ports. This document gives what the chip team needs to place, clock, power, time and test
 the block.
@@ -104,8 +105,9 @@ Pins
 
 Every signal pin is placed on the south or the west edge. None is on the north or east edge, so
 slices can abut there, and a mirrored slice carries its west pins on the east. Positions are pin
-centres in um from the lower left corner of the die, from the routed DEF of route-6, where they
-are those of release 1.0, and route-7's are the same. Buses run from bit 0 at the lowest coordinate upwards, one bit per pitch.
+centres in um from the lower left corner of the die, from the compact layout of release 3.0. The
+west pins keep release 2.1's places, and the south pins moved 9.6 um west with the die's middle.
+Buses run from bit 0 at the lowest coordinate upwards, one bit per pitch.
 
 ======================== ===== ===== ====== ======= ================= ===========
 Pins                     Dir   Bits  Edge   Layer   Position um       Pitch um
@@ -141,12 +143,14 @@ Pins                     Dir   Bits  Edge   Layer   Position um       Pitch um
 ======================== ===== ===== ====== ======= ================= ===========
 
 South pins are 0.024 x 0.084 um on M5 at y = 0.042, and west pins 0.070 x 0.032 um on M6 at
-x = 0.035. The south pins sit at the foot of the spine, which faces the mesh stop.
+x = 0.035. The south pins sit between the two middle macro columns, facing the mesh stop. The
+pin table of record is ``flow/pins_release_3p0.csv``, written by ``make pin-table`` from the
+compact layout, and the floorplan check holds every layout to it.
 
 Floorplan and keep-outs
 -----------------------
 
-The core is 364.338 x 226.800 um, inset 1.08 um from the die on every side. Signals inside the block
+The core is 345.168 x 214.920 um, inset 1.08 um from the die on every side. Signals inside the block
 route on M2 to M7, and M8 and M9 carry only the power grid. The abstract obstructs M1 to M9 over
 the whole outline, so the parent routes no signal over the block and reaches the pins from outside
 the south and west edges. The parent must leave room for its pin access on M5 along the south edge
@@ -157,8 +161,8 @@ Clocks
 ------
 
 ``clk`` is the core clock, 1.4 GHz (714.2 ps), entering at the south pin beside ``rst_n``. It runs
-north in the spine and into the four channels, where each bank's pipeline and results gates start
-the bank's trees. A second level of gates, written or inferred by synthesis, lies below them, and
+along the south strip and up the four logic channels and the middle channel, where each bank's
+pipeline and results gates start the bank's trees. A second level of gates, written or inferred by synthesis, lies below them, and
 every gate sits inside the insertion delay that the parent sees. The specification lists every
 gate with its clock and enable. ``pclk`` is the APB clock, 100 MHz, asynchronous to ``clk`` in
 functional mode, with every crossing inside the block.
