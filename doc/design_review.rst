@@ -347,7 +347,7 @@ R8-4   none     Worked through and right: a DirtyShared answer None needed.     
                 the core is in reset, and the entries are
                 cleared, so the answer counts nowhere and the
                 ID's next snoop is decided by its own answer.
-R8-5   minor    A surplus answer in the cycle right after the  Fixed in commit a0d6393. Each entry reports    ``migratory`` (``dirty_shared_surplus.hex``,
+R8-5   minor    A surplus answer in the cycle right after the  Fixed in commit 1c7598c. Each entry reports    ``migratory`` (``dirty_shared_surplus.hex``,
                 last one due is ignored but not counted in     that one answer is still due, from its due     two cycles late); ``make surplus-count``
                 CNT_DROPPED, which the interface asks for. The flops, and the tracker takes a response to the (``dirty_shared_surplus_next.hex``, passes,
                 tracker checks liveness a cycle before the     entry that it is delivering the last answer to and fails on release 2.1's RTL)

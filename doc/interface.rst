@@ -149,8 +149,8 @@ code outside the table. The directory entry never depends on the response, in an
 A response whose ID is not live is dropped and counted in CNT_DROPPED. An ID is not live when its
 upper six bits are not zero, its bank is not below ``NUM_BANKS``, or its entry is not waiting for
 responses. An entry stops waiting with its last response due, so a surplus response is dropped and
-counted even in the cycle right after that one. Releases 2.1 and earlier ignore a surplus response
-in that cycle without counting it. Responses that arrive while the core domain is in reset are
+counted even in the cycle right after that one, from release 3.0 (commit 1c7598c). Releases 2.1 and
+earlier ignore a surplus response in that cycle without counting it. Responses that arrive while the core domain is in reset are
 ignored.
 
 Rules for the cores

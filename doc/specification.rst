@@ -168,7 +168,8 @@ that exactly one response is still due (its due count is 1), and the tracker tak
 the entry that it is delivering to in the same cycle as not live when that flag is set. A surplus
 response right behind the last one due is then dropped and counted like any later one. The flag is
 decoded from the due count's own flops, so it needs no register and nothing to clear when an entry
-is freed or reused, and the check stays in its one cycle. Releases 2.1 and earlier lack the flag,
+is freed or reused, and the check stays in its one cycle. The flag came with release 3.0 (commit
+1c7598c). Releases 2.1 and earlier lack the flag,
 so the entry ignores such a response and nothing counts it.
 
 Memories

@@ -64,7 +64,7 @@ Results
 -------
 
 Run h0 is commit 434d11d, h1 has the new SRAM and hazard clocks alone, h2 the repair changes
-alone, and h3 both (commit 72e3dc6). Counts are of the final layout, and the clock figures are
+alone, and h3 both (commit 9390eef). Counts are of the final layout, and the clock figures are
 those of the project's clock report on the extracted final database, SRAM clock pins included.
 
 ==== ====== ======= ======= ====== ======== ====== ============ =========== ======== ========
