@@ -48,6 +48,24 @@ foreach inst [$block getInsts] {
   lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
     [string map {\\ ""} [$inst getName]]]
 }
+# sram clock buffers
+# The tree step puts a buffer at each SRAM's clock pin after this stage, so each pin needs a group
+# in reach as a placed cell does. It adds nothing to the area.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock [$inst findITerm clk]
+  if {$clock eq "NULL"} {
+    error "macro [$inst getName] has no clk pin"
+  }
+  lassign [$clock getAvgXY] found x y
+  if {!$found} {
+    error "macro [$inst getName] has no clk pin shape"
+  }
+  lappend cells [list $x $y "[string map {\\ ""} [$inst getName]]/clk"]
+}
+
 set target [expr {max(1, round($::env(SPARE_AREA_PCT) / 100.0 * $cell_area / $group_area))}]
 puts [format "spare: %.1f um2 of standard cells, a group of %d cells takes %.3f um2, %d groups for %s%%" \
   $cell_area [expr {[llength $members] + 1}] $group_area $target $::env(SPARE_AREA_PCT)]
