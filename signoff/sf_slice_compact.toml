@@ -98,6 +98,11 @@ what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register holds more than the sixteen low bits of a write (MIG_MASK; CTRL, THRESHOLD and the W1C bit of STATUS hold fewer), so the upper write-data bits are ignored"
 
+[[allow]]
+what = "unread_input"
+names = ["srsp_data[0]"]
+reason = "bit 0 of a snoop response's code only tells NoCopy (4'h0) from Clean (4'h1) and Dirty (4'h2) from DirtyShared (4'h3); since DirtyShared counts as Dirty both pairs lead to the same action, so no logic reads the bit"
+
 [[fault]]
 patch = "tests/cases/fault_fill_unreserved.patch"
 fails = "bench"
