@@ -115,9 +115,10 @@ picture: $(FLOW_DIR)/place.png
 LAYOUT_WIDTH ?= 1600
 
 # the README's picture of the routed slice, committed with this rule as its generator
-# Wires are hidden so that the cells show, and the spare cells are highlighted, which needs the
-# viewer's selection and so its window.
-README_PICTURE_HIDDEN_LAYERS := $(foreach level,1 2 3 4 5 6 7 8 9,M$(level) V$(level))
+# The signal wires above M4 show how the channels route between the macro columns. The spare cells
+# are highlighted, which needs the viewer's selection and so its window; drawing every wire takes
+# the viewer about half an hour.
+README_PICTURE_HIDDEN_LAYERS := M1 V1 M2 V2 M3 V3 M4 V4 M8 V8 M9
 
 doc/sf_slice_layout.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/6_final.def LAYOUT_IMAGE=$(abspath $@) LAYOUT_HIDDEN_LAYERS="$(README_PICTURE_HIDDEN_LAYERS)" \
