@@ -567,6 +567,28 @@ R9-13  minor    The compact sign-off level holds full-load     The specification
                 power.
 ====== ======== ============================================== ============================================== =============================================
 
+The R9 rows give the review's fixes as proposed. What was built, and the run that covers each:
+
+- R9-1, R9-2, R9-3, R9-5 to R9-8: the floorplan check, the global route and the routed layout of
+  route-8 hold them (0 router violations, setup +26.6 ps at SS in signoff-10, insertion delay
+  335.0 ps and skew 52.8 ps at SS in the final clock report, drop 1.17% and 1.49% at 1.25 times
+  full load, spare cells within 33.9 um).
+- R9-4: the far banks' pattern RAMs keep the lower slot of each tier, and the east column now
+  mirrors the west. The proposed order, with the far banks in the upper slots, was placed once on
+  the same netlist and came out worse (bank 7's loop -111.4 ps and -622 ps in all, against -97 ps
+  mirrored). The tree now clocks the SRAMs at the early end of their bank's window, so the pattern
+  write pins carry 138 delay cells in route-8 and no hold cell drives the crossing alone. Every
+  bank's pattern loop closes in signoff-10.
+- R9-9: the tree step hangs each SRAM only from tree nets within 100 um, and the final clock report
+  measures every SRAM after routing (route-8). The spare stage now also covers each SRAM clock pin,
+  where the tree step puts its buffer, after a clean build left one buffer 41.7 um from a group.
+- R9-10: open. The specification states that the compact outline starts at 69.1% against the
+  requirements' 62%, which the die limit does not allow.
+- R9-11 and R9-12: the specification and the integration notes were rewritten for the compact
+  outline (commits bab228c and 2e24656), and the drop maps are route-8's.
+- R9-13: the power runs of compact-2 to compact-4 and route-8 are recorded. The compact layout
+  misses the power goal by 0.27%, and the bench's pending list names it.
+
 The directed cases named in the last column are in ``tests/cases``, in the format that
 ``tests/cases/README.rst`` gives, and the ``replay`` run plays each of them on every bank. The
 ``backpressure`` run fills a bank's victim buffer with its eight entries and checks that the next

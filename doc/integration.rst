@@ -7,12 +7,36 @@ cluster's snoop filter places 16 slices and the chip 64. The interface document 
 at the ports. This document gives what the chip team needs to place, clock, power, time and test
 the block.
 
-Every figure names the run that made it. Route-7 is the final layout of release 2.0, rebuilt from a
+Every figure names the run that made it. Route-8 is the final layout of release 3.0, built from a
 clean clone by ``make signoff`` (``build/flow/6_final`` with the extraction of its ECO stage), and
-signoff-8 is the whole sign-off run on it, recorded in ``runs/``. Eco-2 is release 2.1's layout,
+signoff-10 is the whole sign-off run on it, recorded in ``runs/``. Route-7 is release 2.0's final
+layout, and signoff-8 is the whole sign-off run on it. Eco-2 is release 2.1's layout,
 made from route-7 by the metal-only ECO stage (``build/eco/flow/eco_final``), and signoff-9 holds
 the whole sign-off runs of both layouts from one clean build. Figures marked as estimates rest on
 the SRAMs' typical-only views.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base-layer release of the 1.4 GHz slice in a compact outline (route-8,
+recorded in signoff-10). For the parent:
+
+- The die is 347.328 x 217.080 um (75,398 um2), against 366.498 x 228.960 um (83,914 um2) before,
+  with the width still 1.6 times the height. The chip's 64 slices take 0.545 mm2 less. The LEF of
+  ``make handoff`` gives the new outline, its pins and its obstructions.
+- The pins keep their order, layers and pitches. The west pins keep their places, and the south
+  pins moved 9.6 um west with the middle of the die (``clk`` at x 173.676 um). The pin table below
+  and ``flow/pins_release_3p0.csv`` give every position.
+- The port budgets of both grades, the clock limits (380 ps of insertion delay and 60 ps of skew,
+  SRAM clock pins included), the register map, the latency and the throughput are unchanged.
+- The function is release 2.1's, with one fix: a surplus snoop response in the cycle right after
+  the last one due is now dropped and counted in CNT_DROPPED, as the interface states (commit
+  1c7598c). ID still reads 0x0000285F.
+- The bumps follow the smaller die: 28 VDD and 24 VSS feed points, each rail on its 50 um grid.
+  Both rails drop at most 1.49% at 1.25 times full load.
+- Release 3.0 is not signed off. Its full-load power, 116.84 mW in sign-off, is 0.31 mW over the
+  compact level's 116.53 mW and stands in the pending list. Release 2.1 stays the signed-off
+  release.
 
 Release 2.1
 -----------
@@ -162,8 +186,9 @@ Clocks
 
 ``clk`` is the core clock, 1.4 GHz (714.2 ps), entering at the south pin beside ``rst_n``. It runs
 along the south strip and up the four logic channels and the middle channel, where each bank's
-pipeline and results gates start the bank's trees. A second level of gates, written or inferred by synthesis, lies below them, and
-every gate sits inside the insertion delay that the parent sees. The specification lists every
+pipeline and results gates start the bank's trees. A second level of gates, written or inferred
+by synthesis, lies below them, and every gate sits inside the insertion delay that the parent
+sees. The specification lists every
 gate with its clock and enable. ``pclk`` is the APB clock, 100 MHz, asynchronous to ``clk`` in
 functional mode, with every crossing inside the block.
 
@@ -173,20 +198,17 @@ stop and the neighbouring slices flop these ports off a tree balanced to that fi
 =============================================== =========== =========== =======================
 Figure (``clk``)                                SS          FF          Run
 =============================================== =========== =========== =======================
-insertion delay, latest of 17,229 sinks         314.5 ps    197.1 ps    route-7, final database
-skew, every sink, SRAM clock pins included      56.3 ps     31.3 ps     route-7, final database
-port registers, earliest to latest arrival      249.9-267.6 162.2-173.5 route-7 views
+insertion delay, latest of 17,225 sinks         335.0 ps    211.3 ps    route-8, final database
+skew, every sink, SRAM clock pins included      52.8 ps     32.6 ps     route-8, final database
+port registers, earliest to latest arrival      273.3-287.4 178.9-191.4 route-8 views
                                                 ps          ps
-spread at the port registers                    17.7 ps     11.3 ps     route-7 views
-clock latency, sign-off                         259.9 ps                signoff-8
-skew, sign-off                                  49.1 ps                 signoff-8
-skew at the port registers, sign-off            8.9 ps      9.4 ps      signoff-8
+spread at the port registers                    14.1 ps     12.5 ps     route-8 views
 =============================================== =========== =========== =======================
 
-The sinks include the 125 spare flops, which hang on register leaves. The port-register arrivals
+The sinks include the 123 spare flops, which hang on register leaves. The port-register arrivals
 are late arrivals of the rising edge with the 5% derate, from the ``port_clock`` files of the
-views. At TT they lie between 193.7 and 204.8 ps. The ``pclk`` port registers of the APB port see
-81.1 to 85.6 ps at SS and 54.5 to 55.7 ps at FF. The parent balances
+views. At TT they lie between 213.3 and 224.7 ps. The ``pclk`` port registers of the APB port see
+76.1 to 79.8 ps at SS and 48.4 to 52.0 ps at FF. The parent balances
 its tree to the mean of the ``clk`` figures, since the budgets below count from that mean.
 
 Port budgets

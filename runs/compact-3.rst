@@ -37,6 +37,26 @@ Against route-7 rebuilt with the same power runs (12.772 mW: 4.308, 3.731 and 4.
 hold cells gave back 0.078 mW, and the clock (+0.159 mW: trunk +0.087, buffers below the bank
 gates +0.097) and the request distribution's buffers (+0.157 mW) still cost more than before.
 
+Pattern slots
+-------------
+
+Before this run, the order of the pattern RAMs in their columns was tried at placement on the
+same netlist. The far banks (0, 1, 6 and 7, whose channel lies across two columns) took the lower
+slot of each tier in the west column and the upper slot in the east column at first, then the
+upper slots on both sides as the floorplan review proposed (R9-4), then the lower slots on both
+sides, so that the halves mirror.
+
+=========================================== ================ =============== =====================
+Far banks' slots                            Worst setup      Total negative  Worst pattern loop
+=========================================== ================ =============== =====================
+lower in the west, upper in the east        -49.3 ps         -1,001 ps       +8.9 ps (bank 4)
+upper in both                               -124.8 ps        -622 ps         -111.4 ps (bank 7)
+lower in both (kept)                        -35.2 ps         -97 ps          -35.2 ps (bank 6)
+=========================================== ================ =============== =====================
+
+Placement alone moves these figures between neighbouring trials, so the mirrored order was kept
+for its smaller total and its symmetry, and the loops were judged again after routing.
+
 Placement density
 -----------------
 

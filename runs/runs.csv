@@ -49,3 +49,9 @@ timing-1p2g-2,ECO layout at 833.3 ps,timing checks of sf_slice (1.2 GHz) (8 pass
 signoff-9,ECO layout and route-7 from a clean clone of 177ebd0,whole sign-off of sf_slice_eco2 and sf_slice_1p4g (both SIGNOFF PASS),+29.1,0,+8.5 (FF),,0,53111,signoff-9.rst
 release-5,ECO layout at 57b03fa,release run of sf_slice_eco2 (SIGNOFF PASS) and hand-off package,+29.1,0,+8.5 (FF),,0,53111,release-5.rst
 hold-1,434d11d netlist (71236 cells) on the old outline,final layout and sign-off slack/clocks/electrical of sf_slice_1p4g (PARTIAL by design),+43.9,0,+2.9 (FF),,0,52576,hold-1.rst
+route-8,71018 cells (192864e),final layout of release 3.0 in the compact outline,+17.9,0,+5.1 (FF),0,0,52502,route-8.rst
+compact-1,71236 cells (434d11d),placement of the first compact arrangement,-173.1,-61308,-15.6 (SS ideal),,,51923,compact-1.rst
+compact-2,71236 cells (434d11d),detailed route and ECO round of the second arrangement,+25.2,0,+7.0 (FF),0,0,53129,compact-2.rst
+compact-3,netlist of 1c7598c,final layout with the new tree and hold repair and power recovery,+11.2,0,+5.0 (FF),0,0,,compact-3.rst
+compact-4,netlist of 1c7598c,three power variants to the final layout,+14.9 (variant b),0,+5.0 (FF),0,0,,compact-4.rst
+ci-1,clean clone of 87d85e2,CI (21 of 21 steps in 8 min 20 s),+17.9,0,+5.1 (FF),0,0,52502,ci-1.rst
