@@ -8,7 +8,7 @@ ways, each with a tag, a sharer and a pattern SRAM (24 macros placed flat), and 
 for a 1.4 GHz core clock (714.2 ps) at SS, 0.63 V, 100 C, with its APB registers on a 100 MHz
 clock. The same layout serves the chip's 1.2 GHz grade.
 
-Release 3.0 (commit @COMMIT@) is a new base-layer release of the 1.4 GHz slice in a compact
+Release 3.0 (commit 192864e) is a new base-layer release of the 1.4 GHz slice in a compact
 outline. The die shrinks from 366.498 x 228.960 um (83,914 um2) to 347.328 x 217.080 um (75,398
 um2), 8,516 um2 less per slice and 0.545 mm2 less for the chip's 64 slices. The three-high macro
 columns of release 2.x no longer fit, so the macros stand in two tiers of ten columns: each bank
