@@ -59,8 +59,8 @@ stage of run eco-2. For the parent:
   40 um.
 - The ECO layout meets release 1.2's constraints and budgets at 1.2 GHz with route-7's slack
   (timing-1p2g-2), a timing check and no sign-off of that grade.
-- Release 2.1's hand-off package is made by ``make eco-handoff`` into ``build/eco/handoff``, in the
-  folders below. Release 2.0's is made by ``make handoff`` from the same tree.
+- Release 2.1's hand-off package is made by ``make eco-handoff`` from its own commit (57b03fa,
+  release-5).
 
 Release 2.0
 -----------
