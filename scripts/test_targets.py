@@ -26,8 +26,12 @@ def bypass_gates(netlist, prefixes, out):
         moves.append((pins["GCLK"], pins["CLK"]))
     if not moves:
         raise ValueError(f"no clock gate under {prefixes}")
+    # The new net name goes in by a function, since an escaped name starts with a backslash that a
+    # replacement template would read as a group, and it keeps a space before the parenthesis that
+    # ends an escaped name.
     for gated, source in moves:
-        text = re.sub(rf"\.(?!GCLK)(\w+)\(\s*{re.escape(gated)}\s*\)", rf".\1({source})", text)
+        text = re.sub(rf"\.(?!GCLK)(\w+)\(\s*{re.escape(gated)}\s*\)",
+                      lambda found: f".{found.group(1)}({source} )", text)
     out.write_text(text)
 
 
