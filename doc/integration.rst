@@ -245,10 +245,11 @@ at 10 ns with one phase and are timed together. The 1.4 GHz budgets are in
 ``constraints/sf_slice_1p4g_func.sdc`` and those of the 1.2 GHz grade in
 ``constraints/sf_slice_func.sdc``.
 
-The sign-off run signoff-8 met the 1.4 GHz budgets with +29.1 ps of setup slack at SS and
-+163.7 ps at FF in ``func``, and +23.3 ps of hold slack at SS and +8.5 ps at FF over both modes.
-The sign-off command's timing checks with the 1.2 GHz budgets on the same layout (timing-1p2g)
-gave +104.5 ps of setup slack at SS and +222.8 ps at FF in ``func``, with the same hold slack.
+The sign-off run signoff-10 met the 1.4 GHz budgets on route-8 with +26.6 ps of setup slack at SS
+and +151.9 ps at FF in ``func``, and +4.2 ps of hold slack at SS and +0.6 ps at FF over both
+modes. The sign-off command's timing checks with the 1.2 GHz budgets on the same layout
+(timing-1p2g-3) gave +98.1 ps of setup slack at SS and +211.0 ps at FF in ``func``, with the same
+hold slack.
 
 Resets
 ------
