@@ -302,7 +302,7 @@ the chain file records each flop's position for the pattern tools.
 Power
 -----
 
-The figures are from the testbench's three loads on the layout netlist of route-7, at 714.2 ps and
+The figures are from the testbench's three loads on the layout netlist of route-8, at 714.2 ps and
 the typical corner on the extracted wires. Each load's activity covers a window of 3,000 core
 cycles and starts from a seeded two-state random state, so that no net is unknown. Each load runs
 with seeds 1 to 3, and the table gives the worst seed; the seeds differ by 1 uW at most. The
@@ -313,9 +313,9 @@ power by group, for seed 1, with its activity file and window, and the ratios of
 Load        Window ns             Standard cells mW SRAMs mW       Ratio to    Clock tree share of
                                                     (estimate)     full load   standard cells
 =========== ===================== ================= ============== =========== ====================
-full load   548.2 to 2690.2       12.772            43.940         1.000       37.1%
-quarter     548.2 to 2690.2       3.825             13.029         0.299       46.2%
-idle        134.1 to 2276.1       0.854             3.094          0.067       76.3%
+full load   548.2 to 2690.2       13.166            43.930         1.000       36.5%
+quarter     548.2 to 2690.2       4.110             13.027         0.312       45.6%
+idle        134.1 to 2276.1       1.039             3.094          0.079       70.0%
 =========== ===================== ================= ============== =========== ====================
 
 The ratios are standard-cell power over full load, against the specification's 40% for quarter load
@@ -323,7 +323,8 @@ and 15% for idle. In idle every gate is closed and no SRAM is enabled, so the cl
 trunk (0.522 mW) and leakage are most of what is left. The SRAM figures are the fakeram views'
 typical Liberty power. For the drop analysis the grade's figures replace them: 7.0 mW per tag,
 4.08 mW per sharer and 2.33 mW per pattern SRAM at full load, 107.3 mW for the 24 macros.
-Signoff-8 measured 116.5 mW at full load at TT, 107.3 mW of it in the macros.
+Signoff-10 measured 116.84 mW at full load at TT, over the compact level's 116.53 mW (route-7
+measured 116.5 mW in signoff-8), and 107.3 mW of it is the macros' share.
 
 Power grid and drop
 -------------------

@@ -41,6 +41,7 @@ worst of three seeds of the simulator's two-state random start.
 | Request accepted to grant, no contention | 8 cycles or fewer | 6 | 6 | testbench `latency`, signoff-10 |
 | Setup slack, func, SS / FF | not negative | +29.1 / +163.7 ps | +26.6 / +151.9 ps | signoff-10 |
 | Hold slack, func and shift, SS / FF | not negative | +23.3 / +8.5 ps | +4.2 / +0.6 ps | signoff-10 |
+| Setup slack at 1.2 GHz (833.3 ps), SS / FF, timing checks only | not negative | +104.5 / +222.8 ps | +98.1 / +211.0 ps | timing-1p2g-2, timing-1p2g-3 |
 | Clock insertion delay, SS / FF, latest sink | 380 ps or less | 314.5 / 197.1 ps | 335.0 / 211.3 ps | final clock report, `make signoff` |
 | Clock skew, SS / FF, SRAM clock pins included | 60 ps or less | 56.3 / 31.3 ps | 52.8 / 32.6 ps | final clock report, `make signoff` |
 | Delay and hold cells in the final netlist | at most 4,000 | 7,869 | 1,572 (1,147 on SRAM data, 0 on address and enables) | `make delay-cells`, `make signoff` |
