@@ -588,6 +588,11 @@ The R9 rows give the review's fixes as proposed. What was built, and the run tha
   outline (commits bab228c and 2e24656), and the drop maps are route-8's.
 - R9-13: the power runs of compact-2 to compact-4 and route-8 are recorded. The compact layout
   misses the power goal by 0.27%, and the bench's pending list names it.
+- Outside the review, the first clean build's structure check found ``srsp_data[0]`` unread. Since
+  DirtyShared counts as Dirty, the code's low bit changes no action, and the folded RTL's synthesis
+  keeps no logic on it. The port stays, for the interface, and the compact level lists it as an
+  allowed unread input (commit 01f55c5). Release 2.1 kept the bit's register, feeding only its scan
+  neighbour (R8-7).
 
 The directed cases named in the last column are in ``tests/cases``, in the format that
 ``tests/cases/README.rst`` gives, and the ``replay`` run plays each of them on every bank. The
