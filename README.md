@@ -62,10 +62,12 @@ worst of three seeds of the simulator's two-state random start.
 ## Status
 
 Release 3.0 is built and checked but not signed off. One build of a clean clone of 192864e ran
-`make signoff` with the record: every project script passed on route-8, and the sign-off
-command's whole run of `sf_slice_compact` passed every check but the power goal, which the pending
-list names, so it answers SIGNOFF OPEN (signoff-10). The release run of `sf_slice_compact` and
-the hand-off package are in release-6. Release 2.1 (57b03fa) stays the signed-off release; its
+`make signoff` with the record: the sign-off command's whole run of `sf_slice_compact` passed
+every check but the power goal, which the pending list names, so it answers SIGNOFF OPEN
+(signoff-10). Every target that the project's scripts measure passed there, but the target check's
+clock-gate fault case stopped on an escaped net name, which commit 0d1deb3 mends. A fresh clone of
+3ed4005, which holds that fix and the record, rebuilt route-8 byte for byte, passed every project
+script, ran the release run of `sf_slice_compact` and made the hand-off package (release-6). Release 2.1 (57b03fa) stays the signed-off release; its
 records are `runs/signoff-9.rst` and `runs/release-5.rst`.
 
 The sign-off lock holds release 2.1's testbench and cases, the 1.2 GHz limits and the compact
