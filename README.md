@@ -67,7 +67,9 @@ every check but the power goal, which the pending list names, so it answers SIGN
 (signoff-10). Every target that the project's scripts measure passed there, but the target check's
 clock-gate fault case stopped on an escaped net name, which commit 0d1deb3 mends. A fresh clone of
 3ed4005, which holds that fix and the record, rebuilt route-8 byte for byte, passed every project
-script, ran the release run of `sf_slice_compact` and made the hand-off package (release-6). Release 2.1 (57b03fa) stays the signed-off release; its
+script, ran the release run of `sf_slice_compact` and made the hand-off package (release-6). The
+release run passed 29 checks and compared the record 23 of 23, and failed only the power goal,
+since a release run takes no open row. Release 2.1 (57b03fa) stays the signed-off release; its
 records are `runs/signoff-9.rst` and `runs/release-5.rst`.
 
 The sign-off lock holds release 2.1's testbench and cases, the 1.2 GHz limits and the compact
