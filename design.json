@@ -62,6 +62,7 @@
       "+test=workload",
       "+test=latency",
       "+test=quarter",
+      "+test=bank_rate",
       "+test=idle",
       "+test=migratory",
       "+test=same_set",

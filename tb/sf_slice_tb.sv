@@ -696,6 +696,7 @@ module sf_slice_tb;
       "workload": run_workload();
       "latency": run_latency();
       "quarter": run_quarter();
+      "bank_rate": run_bank_rate();
       "idle": run_idle();
       "migratory": run_migratory();
       "mig_mask": run_mig_mask();
@@ -778,6 +779,51 @@ module sf_slice_tb;
     measure_window(3000, "quarter_accept_per_cycle");
     if (window_rate < 0.24 || window_rate > 0.26)
       bench_fail($sformatf("quarter load accepts %0.4f requests a cycle, outside 0.24 to 0.26", window_rate));
+  endtask
+
+  // the bank of a line as the interface gives it, kept apart from the reference model's
+  function automatic int rate_bank_of(bit [39:0] addr);
+    bit [3:0] fold;
+    fold = '0;
+    if (num_banks == 8) begin
+      for (int i = 0; i < 12; i++) fold[2:0] ^= addr[4 + 3 * i +: 3];
+      return int'(fold[2:0]);
+    end
+    if (num_banks == 4) begin
+      for (int i = 0; i < 18; i++) fold[1:0] ^= addr[4 + 2 * i +: 2];
+      return int'(fold[1:0]);
+    end
+    for (int i = 0; i < 9; i++) fold ^= addr[4 + 4 * i +: 4];
+    return int'(fold) % num_banks;
+  endfunction
+
+  // One bank alone gets a ReadShared for a new line in every cycle, from any core, at a random
+  // set and tag. The bank must complete one op every two cycles whatever the op, so it must take
+  // at least 0.49 requests a cycle. Snoops are answered within four cycles.
+  task automatic run_bank_rate();
+    int bank;
+    bit used[bit [39:0]];
+    bank = 3;
+    void'($value$plusargs("rate_bank=%d", bank));
+    cores.snoop_delay_max = 4;
+    fork
+      forever begin
+        while (cores.requests.size() < 4) begin
+          bit [39:0] addr;
+          do begin
+            addr = {28'(cores.random(1 << 28)), 8'(cores.random(256)), 4'h3};
+          end while (rate_bank_of(addr) != bank || used.exists(addr));
+          used[addr] = 1'b1;
+          cores.add_intent(cores.random(NUM_CORES), WANT_READ, addr);
+          cores.send_intents();
+        end
+        wait_cycles(1);
+      end
+    join_none
+    measure_window(3000, "bank_accept_per_cycle");
+    disable fork;
+    if (window_rate < 0.49)
+      bench_fail($sformatf("bank %0d alone accepts %0.4f requests a cycle, below 0.49", bank, window_rate));
   endtask
 
   task automatic run_idle();
