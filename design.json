@@ -63,6 +63,7 @@
       "+test=latency",
       "+test=quarter",
       "+test=bank_rate",
+      "+test=bank_rate +rate_sets=4",
       "+test=idle",
       "+test=migratory",
       "+test=same_set",

@@ -802,16 +802,19 @@ module sf_slice_tb;
   // at least 0.49 requests a cycle. Snoops are answered within four cycles.
   task automatic run_bank_rate();
     int bank;
+    int sets;
     bit used[bit [39:0]];
     bank = 3;
+    sets = 256;
     void'($value$plusargs("rate_bank=%d", bank));
+    void'($value$plusargs("rate_sets=%d", sets));
     cores.snoop_delay_max = 4;
     fork
       forever begin
         while (cores.requests.size() < 4) begin
           bit [39:0] addr;
           do begin
-            addr = {28'(cores.random(1 << 28)), 8'(cores.random(256)), 4'h3};
+            addr = {28'(cores.random(1 << 28)), 8'(cores.random(sets)), 4'h3};
           end while (rate_bank_of(addr) != bank || used.exists(addr));
           used[addr] = 1'b1;
           cores.add_intent(cores.random(NUM_CORES), WANT_READ, addr);
