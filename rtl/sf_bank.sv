@@ -62,6 +62,7 @@ module sf_bank #(
 
   logic [1:0]   grant_credits;
   logic [1:0]   snoop_credits;
+  logic         credits_out;
   logic         grant_ok;
   logic         release_fire;
   logic         issue_pattern;
@@ -217,8 +218,11 @@ module sf_bank #(
   );
 
   // result clock, open from issue to the last credit
+  // The outputs return credits in the cycle of their arbitration, too late for the gate's enable,
+  // so the gate stays open while either count is short.
+  assign credits_out = grant_credits != 2'd2 || snoop_credits != 2'd2;
   assign result_enable = issue || cmp_valid || upd_valid || queue_credit || result_pending || release_fire
-                       || gnt_credit || snp_credit || mark || !rst_n;
+                       || credits_out || mark || !rst_n;
 
   sf_clock_gate u_result_gate (
     .clk         (clk),

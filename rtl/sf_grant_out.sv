@@ -34,8 +34,8 @@ module sf_grant_out #(
   logic [NUM_BANKS-1:0]             pop;
 
   // gates
-  // The grant valid and the credits clear in the cycle after a grant. They have a small gate of
-  // their own, so that the unit gate opens only in cycles with a candidate.
+  // The grant valid clears in the cycle after a grant. It has a small gate of its own, so that the
+  // unit gate opens only in cycles with a candidate.
   assign wake = !rst_n
               | (|bank_gnt_valid)
               | (|stored);
@@ -48,8 +48,7 @@ module sf_grant_out #(
   );
 
   assign pulse_wake = wake
-                    | gnt_valid
-                    | (|bank_gnt_credit);
+                    | gnt_valid;
 
   sf_clock_gate u_pulse_gate (
     .clk         (clk),
@@ -159,12 +158,9 @@ module sf_grant_out #(
   end
 
   // credits
-  always_ff @(posedge pulse_clk) begin
-    if (!rst_n) begin
-      bank_gnt_credit <= '0;
-    end else if ((|candidate) || (|bank_gnt_credit)) begin
-      bank_gnt_credit <= winner;
-    end
-  end
+  // A credit goes back in the cycle in which its grant wins, and the bank counts it at that edge.
+  // The loop from issue to the next use of the credit then closes in four cycles, which a bank
+  // issuing a pair every four cycles needs with two entries.
+  assign bank_gnt_credit = winner;
 
 endmodule

@@ -33,6 +33,8 @@ module sf_snoop_out #(
   logic [NUM_BANKS-1:0]                entry_read;
   logic [NUM_BANKS-1:0]                entry_write;
   logic [NUM_BANKS-1:0]                stored;
+  logic [NUM_BANKS-1:0]                candidate;
+  logic [NUM_BANKS-1:0][WIDTH-1:0]     candidate_data;
 
   logic [NUM_BANKS-1:0]                winner;
   logic [NUM_BANKS-1:0]                above;
@@ -40,13 +42,14 @@ module sf_snoop_out #(
   logic [WIDTH-1:0]                    winner_data;
   logic                                output_free;
   logic                                take;
+  logic [NUM_BANKS-1:0]                push;
+  logic [NUM_BANKS-1:0]                pop;
 
   // gate
   assign wake = !rst_n
               | (|bank_snp_valid)
               | (|stored)
               | snp_valid
-              | (|bank_snp_credit)
               | ev_snoop;
 
   sf_clock_gate u_clock_gate (
@@ -56,12 +59,14 @@ module sf_snoop_out #(
     .gated_clk   (gated_clk)
   );
 
-  // per-bank entries
-  // new snoops are always stored first, so snp_ready reaches only the pop side and the output register
+  // candidates
+  // a bank with nothing stored offers its new snoop directly, as the grant output does
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       incoming[bank] = {bank_snp_addr[bank], bank_snp_opcode[bank], bank_snp_target[bank], bank_snp_id[bank]};
       stored[bank] = entry_count[bank] != 2'd0;
+      candidate[bank] = stored[bank] | bank_snp_valid[bank];
+      candidate_data[bank] = stored[bank] ? entry_data[bank][entry_read[bank]] : incoming[bank];
     end
   end
 
@@ -73,11 +78,11 @@ module sf_snoop_out #(
     logic [NUM_BANKS-1:0] first_any;
     logic [NUM_BANKS-1:0] below;
 
-    upper = stored & above;
+    upper = candidate & above;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       below = (NUM_BANKS'(1) << bank) - NUM_BANKS'(1);
       first_upper[bank] = upper[bank] & ((upper & below) == '0);
-      first_any[bank] = stored[bank] & ((stored & below) == '0);
+      first_any[bank] = candidate[bank] & ((candidate & below) == '0);
     end
     winner = (upper != '0) ? first_upper : first_any;
 
@@ -90,12 +95,20 @@ module sf_snoop_out #(
   always_comb begin
     winner_data = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      winner_data = winner_data | (entry_data[bank][entry_read[bank]] & {WIDTH{winner[bank]}});
+      winner_data = winner_data | (candidate_data[bank] & {WIDTH{winner[bank]}});
     end
   end
 
   assign output_free = !snp_valid | snp_ready;
-  assign take = output_free & (|stored);
+  assign take = output_free & (|candidate);
+
+  // per-bank entries
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      pop[bank] = take & winner[bank] & stored[bank];
+      push[bank] = bank_snp_valid[bank] & !(take & winner[bank] & !stored[bank]);
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -104,13 +117,13 @@ module sf_snoop_out #(
         entry_read[bank] <= 1'b0;
         entry_write[bank] <= 1'b0;
       end else begin
-        if (bank_snp_valid[bank] != (take && winner[bank])) begin
-          entry_count[bank] <= bank_snp_valid[bank] ? entry_count[bank] + 2'd1 : entry_count[bank] - 2'd1;
+        if (push[bank] != pop[bank]) begin
+          entry_count[bank] <= push[bank] ? entry_count[bank] + 2'd1 : entry_count[bank] - 2'd1;
         end
-        if (take && winner[bank]) begin
+        if (pop[bank]) begin
           entry_read[bank] <= !entry_read[bank];
         end
-        if (bank_snp_valid[bank]) begin
+        if (push[bank]) begin
           entry_write[bank] <= !entry_write[bank];
         end
       end
@@ -120,7 +133,7 @@ module sf_snoop_out #(
   always_ff @(posedge gated_clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int slot = 0; slot < 2; slot++) begin
-        if (bank_snp_valid[bank] && entry_write[bank] == 1'(slot)) begin
+        if (push[bank] && entry_write[bank] == 1'(slot)) begin
           entry_data[bank][slot] <= incoming[bank];
         end
       end
@@ -134,7 +147,7 @@ module sf_snoop_out #(
       above <= '0;
     end else begin
       if (output_free) begin
-        snp_valid <= |stored;
+        snp_valid <= |candidate;
       end
       if (take) begin
         above <= above_next;
@@ -148,15 +161,16 @@ module sf_snoop_out #(
     end
   end
 
-  // credits and count
+  // credits
+  // a credit goes back in the cycle in which its snoop enters the output register, as at the
+  // grant output
+  assign bank_snp_credit = take ? winner : '0;
+
+  // count
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      bank_snp_credit <= '0;
       ev_snoop <= 1'b0;
     end else begin
-      if (take || (|bank_snp_credit)) begin
-        bank_snp_credit <= take ? winner : '0;
-      end
       if ((snp_valid && snp_ready) || ev_snoop) begin
         ev_snoop <= snp_valid & snp_ready;
       end
