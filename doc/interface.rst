@@ -240,8 +240,10 @@ Evict, WriteBack                miss, or c does not hold X   Ack                
 A CleanUnique from a core that does not hold X is treated as a ReadUnique. A request that needs a
 victim-buffer entry and holds none gets Retry. A held grant leaves only after every response to its
 snoop has arrived. Every lookup that is not answered with Error or Retry sets last_accessor to c and
-moves the pseudo-LRU to the way it touched, except Evict and WriteBack, which change neither. The pattern word is written on every lookup that
-is not answered with Error or Retry, and the tag and sharer words only when they change.
+moves the pseudo-LRU to the way it touched, except Evict and WriteBack, which change neither. The
+pattern word is written by every ReadShared, ReadUnique and CleanUnique that is not answered with
+Error or Retry and by a pattern op that finds its line, and never by Evict or WriteBack. The tag
+and sharer words are written only when they change.
 
 Migratory detection and prediction
 ----------------------------------
@@ -266,8 +268,9 @@ masked ReadShared of a MigratoryExclusive line moves it to SharedAfterWrite, and
 the holder is tracked like any snoop to a MigratoryExclusive holder, so the answer promotes or
 demotes the entry. With MIG_MASK at its reset value, prediction is that of release 1.1.
 
-Every snoop to the holder of a MigratoryExclusive line is tracked, whatever request caused it. When
-its response arrives, the bank issues a pattern op on the way and tag that the snoop named.
+Every snoop to the holder of a MigratoryExclusive line is tracked, whatever request caused it,
+except a back-invalidation, whose line has left the directory. When its response arrives, the
+bank issues a pattern op on the way and tag that the snoop named.
 
 =============== ====================================================================================
 Response        Pattern op
@@ -279,7 +282,8 @@ others          below THRESHOLD; counted in CNT_DEMOTE
 =============== ====================================================================================
 
 The table gives release 2.1. In release 2.0 a DirtyShared answer demotes. A pattern op changes
-nothing when the way no longer holds a valid entry with that tag.
+nothing when the way no longer holds a valid entry with that tag, but it is still counted in
+CNT_DEMOTE or CNT_PROMOTE.
 
 Pending lines and the victim buffer
 -----------------------------------

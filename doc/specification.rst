@@ -185,8 +185,8 @@ Macro                Size (um)               Use                    Word
 ==================== ======================= ====================== =============================================
 
 The macros have no write mask, so a write-back rewrites the whole word. The tag and sharer words
-are written only when they change, and the pattern word is written on every lookup because the
-pseudo-LRU moves. Chip enables are high only in RD of an op that needs the macro and in UPD for a
+are written only when they change, and the pattern word is written on every lookup that moves the
+pseudo-LRU. Chip enables are high only in RD of an op that needs the macro and in UPD for a
 write, never in idle. Pins lie on the left edge on M4. The Liberty views of the macros are typical
 only, so timing derates them by 10%, and every SRAM timing and power figure here is an estimate.
 
@@ -207,11 +207,12 @@ Migratory detection counts a CleanUnique from the last accessor on a SharedAfter
 a read then a write by one core after another core wrote the line. Confidence is 2 bits, and the
 migratory bit is set when it reaches THRESHOLD. A read of a modified line with the bit set is then
 granted ExclusiveMigratory and the old owner is invalidated, while CTRL.MIG_EN and the reader's
-bit of MIG_MASK are 1. Every snoop to a MigratoryExclusive holder is tracked. A Dirty answer shows
-that the holder read then wrote the line and promotes the entry. A Clean or NoCopy answer demotes
-it. A DirtyShared answer shows the same write as a Dirty one, and the holder keeps a shared copy
-where the snoop allows it, so release 2.1 promotes on it. Release 2.0 demotes on it, as on any code
-that it does not know.
+bit of MIG_MASK are 1. Every snoop to a MigratoryExclusive holder is tracked, except a
+back-invalidation, whose line has left the directory. A Dirty answer shows that the holder read
+then wrote the line and promotes the entry. A Clean or NoCopy answer demotes it. A DirtyShared
+answer shows the same write as a Dirty one, and the holder keeps a shared copy where the snoop
+allows it, so release 2.1 promotes on it. Release 2.0 demotes on it, as on any code that it does
+not know.
 
 Release 1.2 adds MIG_MASK because a core that reads a line without writing it gains nothing from
 an ExclusiveMigratory grant, while the next reader of the line then needs a snoop. The mask only
