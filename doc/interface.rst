@@ -64,8 +64,8 @@ txn_id       [63:52]   requester's transaction ID, echoed in the grant
 
 The slice ignores ``line_addr[3:0]`` for lookup, because every request that reaches it has the same
 slice bits, but it keeps them to form the address of a back-invalidated victim. With
-``NUM_BANKS`` = 8 the bank is the XOR of the twelve 3-bit groups of ``line_addr[39:4]``. For any
-other bank count the bank is the XOR of the nine 4-bit groups of ``line_addr[39:4]`` modulo
+``NUM_BANKS`` = 8 or 4 the bank is the XOR of the twelve 3-bit or the eighteen 2-bit groups of
+``line_addr[39:4]``. For 5 to 7 banks it is the XOR of the nine 4-bit groups modulo
 ``NUM_BANKS``.
 
 =========== ======= ==========================================================

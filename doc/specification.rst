@@ -40,10 +40,10 @@ Addresses and banks
 
 The slice sees a 40-bit line address. Bits [3:0] select the slice and are the same for every
 request that reaches it. Bits [11:4] index the set and bits [39:12] are the 28-bit tag. The bank
-is a hash of bits [39:4]: the XOR of the twelve 3-bit groups for 8 banks, or the XOR of the nine
-4-bit groups modulo ``NUM_BANKS`` otherwise. Because the tag holds every bit above the set index,
-any hash is allowed, and a victim's full address is its tag, its set and the slice bits of the
-request that evicts it.
+is a hash of bits [39:4]. It is the XOR of the twelve 3-bit groups for 8 banks and of the eighteen
+2-bit groups for 4 banks. For 5 to 7 banks it is the XOR of the nine 4-bit groups modulo
+``NUM_BANKS``. Because the tag holds every bit above the set index, any hash is allowed, and a
+victim's full address is its tag, its set and the slice bits of the request that evicts it.
 
 Units
 -----
