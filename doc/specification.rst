@@ -15,7 +15,8 @@ for a 1.4 GHz core clock (714.2 ps) at SS, 0.63 V, 100 C. The same layout also s
 ``NUM_BANKS`` is the sizing parameter. Eight banks are planned and 4 to 8 are accepted. It is set to
 the value whose synthesized cell count lies nearest 80,000 cells, and trial synthesis gave 73,881
 cells at 8 banks, so ``NUM_BANKS`` is 8. Each bank holds 256 sets of 8 ways, which covers 2,048
-lines, and 8 banks cover 1 MB of 64-byte lines.
+lines, and 8 banks cover 1 MB of 64-byte lines. The throughput target holds at eight banks. Fewer
+banks are accepted for area and give less.
 
 The ports, the request and grant formats, the directory rules and the registers are given in the
 interface document, which is the reference for verification. This document gives the structure and
@@ -156,7 +157,9 @@ it, and a request that needs an entry but holds none gets Retry. The reservation
 either way, and an entry's done and dirty flags clear when it is freed, so only its valid, held
 and tracked flags and its words wait for the fill decision at the end of UPD. When the last response arrives the
 held grant is released, the tracked pattern op issues, and the entry is freed once both are done.
-Eight entries a bank sustain the full rate while responses return within 64 cycles.
+At eight banks, eight entries a bank sustain the full rate of misses that evict while every
+response returns within 16 cycles of its snoop. At 32 cycles about one such request in twenty gets
+Retry.
 
 ``sf_snoop_track`` registers ``srsp_valid`` and ``srsp_data``, decodes the bank and entry, checks
 the bank's vector of live entries, and delivers {entry, response} to the bank. A response with no
