@@ -290,9 +290,9 @@ Pending lines and the victim buffer
 
 Each bank has a victim buffer of 8 entries. An entry holds every line of the bank that has a snoop
 in flight: a back-invalidated victim, or a line whose held grant waits for responses. The line is
-pending from the UPD cycle that creates the entry until its last response has arrived and its held
-grant has been released. Every request for a pending line is answered with Retry. No request ever
-waits inside the bank for a snoop response.
+pending from the UPD cycle that creates the entry until its last response has arrived, its held
+grant has been released and its pattern op has issued. Every request for a pending line is
+answered with Retry. No request ever waits inside the bank for a snoop response.
 
 A ReadShared, ReadUnique or CleanUnique reserves one free entry when it issues, and reserved
 entries count as occupied. In UPD the request fills its entry or returns it. When no entry is free
@@ -425,8 +425,8 @@ Where requests meet
      - Retry for the second op.
    * - A request meets a line with a back-invalidation or a held grant pending.
      - Retry, nothing changed.
-   * - A request for a line arrives within a few cycles of the line's last response.
-     - Retry or the ordinary outcome. The order is free.
+   * - A request for a line is accepted less than 16 cycles after the line's last response, or before the line's held grant has left.
+     - Retry or the ordinary outcome. The order is free. Later it gets the ordinary outcome.
    * - A core's Evict or WriteBack meets a snoop to that core for the same line.
      - The core answers the snoop NoCopy after the Ack or Retry, and sends the Evict or WriteBack again after a Retry.
    * - Requests go to different banks.
