@@ -196,6 +196,9 @@ pattern, 64 bits [7w+6:7w]            {migratory, confidence[1:0], last_accessor
 
 Tag parity is even over the 31 bits of tag and state, so the XOR of all 32 bits of a good way is 0.
 The pattern word holds a 7-bit tree pseudo-LRU in [62:56] and even parity over [62:0] in [63].
+Bit 56 names the victim's half (0: ways 0 to 3), bits 57 and 58 the pair within the lower and the
+upper half, and bits 59 to 62 the way within ways 0-1, 2-3, 4-5 and 6-7 (0: the lower way). A
+touch points every node on its path away from the way touched.
 
 Directory rules
 ---------------
