@@ -320,7 +320,8 @@ hazard buffer with its true parity, so it finds no error.
 Registers
 ---------
 
-The registers are 32 bits wide at 4-byte aligned byte addresses on the APB port.
+The registers are 32 bits wide at 4-byte aligned byte addresses on the APB port. An access to any
+address not in the table, an unaligned one included, fails as not mapped.
 
 ======= ================== ========== ========== ======================================================
 Address Name               Access     Reset      Fields
@@ -349,7 +350,10 @@ MIG_MASK, maps 0x000 to 0x030 and reads 0x0000085F from ID.
 The ID reset value is for ``NUM_BANKS`` = 8. CTRL, THRESHOLD and MIG_MASK live in the APB domain
 and reset with ``presetn``, and a core reset leaves them unchanged. STATUS.TAG_PARITY and the
 counters live in the core domain and clear with the core reset. STATUS.CORE_RESET is 1 while the
-core domain is in reset or waits for its configuration. Counters wrap. Unused bits read as 0.
+core domain is in reset or waits for its configuration. The APB side sees the core domain through
+a synchronizer, so STATUS.CORE_RESET and the pslverr cases that depend on it follow the fall of
+``rst_n`` and the rise of ``req_ready`` by up to three ``pclk`` cycles. Counters wrap. Unused bits
+read as 0.
 
 APB transfers
 -------------
@@ -359,10 +363,11 @@ is not used, and write data bits above those of a register are ignored. An acces
 read of CTRL, THRESHOLD or MIG_MASK, completes with ``apb_pready`` high in the access phase, with
 no wait state. A write to CTRL, THRESHOLD or MIG_MASK, a read of STATUS or a counter, and a write
 of 1 to STATUS.TAG_PARITY reach the core domain. They insert wait states until the core has
-answered, which takes a few ``clk`` and ``pclk`` cycles. A write to a read-only register completes
-with no wait state and no error and changes nothing. An access that starts within two ``pclk``
-cycles after ``presetn`` rises can take up to two more wait states, because the port leaves reset
-only when its reset synchronizer releases. It is answered normally after them.
+answered, which takes a few ``clk`` and ``pclk`` cycles. A write to a read-only register, or a
+write of 0 to STATUS.TAG_PARITY, completes with no wait state and no error and changes nothing. An
+access that starts within two ``pclk`` cycles after ``presetn`` rises can take up to two more wait
+states, because the port leaves reset only when its reset synchronizer releases. It is answered
+normally after them.
 
 The configuration reaches the core as one bundle {MIG_EN, PAR_INJECT, PAT_INJECT, THRESHOLD,
 MIG_MASK} over a four-phase request and acknowledge with the data held, and release 1.2 adds
@@ -382,8 +387,9 @@ any other access                                                 0
 ================================================================ ============================
 
 ``apb_pslverr`` is only high together with ``apb_pready``. A failed STATUS read returns 0x2. A
-CTRL, THRESHOLD or MIG_MASK write that fails still updates the register in the APB domain, and the
-value reaches the core with the next configuration bundle.
+counter or STATUS read that a core reset cuts ends with pslverr or returns the value from before
+the reset. A CTRL, THRESHOLD or MIG_MASK write that fails still updates the register in the APB
+domain, and the value reaches the core with the next configuration bundle.
 
 Resets
 ------
