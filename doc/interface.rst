@@ -150,8 +150,9 @@ A response whose ID is not live is dropped and counted in CNT_DROPPED. An ID is 
 upper six bits are not zero, its bank is not below ``NUM_BANKS``, or its entry is not waiting for
 responses. An entry stops waiting with its last response due, so a surplus response is dropped and
 counted even in the cycle right after that one, from release 3.0 (commit 1c7598c). Releases 2.1 and
-earlier ignore a surplus response in that cycle without counting it. Responses that arrive while the core domain is in reset are
-ignored.
+earlier ignore a surplus response in that cycle without counting it. Responses that arrive while
+the core domain is in reset are ignored. The domain leaves reset at the second ``clk`` edge after
+``rst_n`` rises, and a response sampled at those two edges is ignored.
 
 Rules for the cores
 -------------------
@@ -404,8 +405,9 @@ falls in the cycle in which ``rst_n`` falls and stays low after the release unti
 bundle has arrived. The core raises the level CONFIG_NEEDED at reset and holds it until then. The
 APB side sees the level, sends the whole configuration again and shows STATUS.CORE_RESET = 1.
 Requests may be accepted in the first cycle after the bundle has arrived, which is at most eight
-``pclk`` cycles after ``rst_n`` rises while ``pclk`` runs and ``presetn`` is high. Every set then
-reads as eight invalid ways, so the first request to any line misses.
+``pclk`` cycles after ``rst_n`` rises while ``pclk`` runs and ``presetn`` is high. Otherwise the
+eight cycles count from the second ``pclk`` edge after both hold. Every set then reads as eight
+invalid ways, so the first request to any line misses.
 
 An APB reset alone sets CTRL, THRESHOLD and MIG_MASK to their reset values and sends them to the
 core as one ordinary bundle. Core traffic is not stalled. While ``presetn`` is low,
