@@ -353,8 +353,10 @@ and reset with ``presetn``, and a core reset leaves them unchanged. STATUS.TAG_P
 counters live in the core domain and clear with the core reset. STATUS.CORE_RESET is 1 while the
 core domain is in reset or waits for its configuration. The APB side sees the core domain through
 a synchronizer, so STATUS.CORE_RESET and the pslverr cases that depend on it follow the fall of
-``rst_n`` and the rise of ``req_ready`` by up to three ``pclk`` cycles. Counters wrap. Unused bits
-read as 0.
+``rst_n`` and the rise of ``req_ready`` by up to three ``pclk`` cycles. A counter counts its event
+when it is decided: a request at acceptance, a snoop at its transfer, a dropped response as it is
+checked, and a grant code, a pattern op or a pattern parity error in the UPD cycle of its op, so a
+held grant is counted before it leaves. Counters wrap. Unused bits read as 0.
 
 APB transfers
 -------------
