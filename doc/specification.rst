@@ -630,9 +630,14 @@ line ever has two writers and that every read sees the last write.
 ================ ==============================================================================
 Run              Covers
 ================ ==============================================================================
-``workload``     full load, back-to-back requests over all banks; prints
-                 ``FIGURE throughput_per_cycle`` and gives the full-load activity; SRAM
-                 enable check
+``workload``     full load, back-to-back requests over all banks to 256 tags in the 64 sets
+                 from set 16; a request for a line that the core does not hold is a
+                 ReadShared in 70% of cases and a ReadUnique otherwise, and a core that
+                 holds a line upgrades, evicts or writes it back; a target core's response
+                 reaches the port 2 to 7 cycles after the snoop, later when the core holds
+                 the snoop for its own request or other responses are ahead of it (one a
+                 cycle); prints ``FIGURE throughput_per_cycle`` and gives the full-load
+                 activity; SRAM enable check
 ``latency``      uncontended requests; prints ``FIGURE grant_latency_cycles``
 ``quarter``      one request every four cycles, activity for the quarter-load ratio; prints
                  ``FIGURE quarter_accept_per_cycle`` and fails outside 0.24 to 0.26; SRAM
