@@ -63,7 +63,8 @@ hazard buffer           ``sf_hazard``          the words of the op one cycle ahe
                                                paired same-set op
 victim buffer           ``sf_victim_buffer``   per bank, 8 lines with a snoop in flight
 grant output            ``sf_grant_out``       2 entries per bank, round-robin arbiter, grant register
-snoop output            ``sf_snoop_out``       2 entries per bank, valid/ready output register
+snoop output            ``sf_snoop_out``       2 entries per bank, round-robin arbiter, valid/ready
+                                               output register
 snoop tracker           ``sf_snoop_track``     response register, snoop ID decode, drop of dead IDs
 registers               ``sf_csr``             APB slave, configuration and counter handshakes
 wrappers                ``sf_sram_tag``,       SRAM macros, clock gate, synchronizers
@@ -85,9 +86,14 @@ and the bank returns one when it dequeues. A full bank queue therefore stops onl
 free, the request goes from the distribution register straight to RD.
 
 A request issues only with a grant credit, and a ReadShared, ReadUnique or CleanUnique also needs a
-snoop credit. The grant output and the snoop output hold 2 entries per bank and return a credit to
-the bank when an entry leaves. A stalled ``snp_ready`` thus fills the snoop output, then the bank
-queues, then the skid buffer, and nothing is lost. At issue a pattern op from the victim buffer
+snoop credit, which UPD returns when the op sends no snoop. The grant output and the snoop output
+hold 2 entries per bank. Each offers a bank's new grant or snoop to its arbiter at once when that
+bank has nothing stored, and stores it otherwise. A credit goes back to the bank in the cycle in
+which its grant or snoop is taken into the output register, and the bank counts it at the end of
+that cycle. An op issued in cycle t is taken in t+3 at the earliest, so its credit can serve an
+issue in t+4, and two credits of each kind carry a bank's pair of ops every four cycles. A stalled
+``snp_ready`` fills the snoop output, then the bank queues, then the skid buffer, and nothing is
+lost. At issue a pattern op from the victim buffer
 comes first, then the head of the queue. A held grant released by the victim buffer takes the next
 grant credit ahead of new issue.
 
@@ -292,8 +298,8 @@ Gate                       Clock                            Enable
 ========================== ================================ ==============================================
 bank pipeline              root                             as above
 bank results               root                             an issue, an op in CMP or UPD, a result or
-                                                            queue credit to clear, a release, a returning
-                                                            credit, a mark, or reset
+                                                            queue credit to clear, a release, a grant or
+                                                            snoop credit out, a mark, or reset
 hazard register            bank pipeline gate               an op in CMP
 victim buffer entry state  bank pipeline gate               a reservation taken or settled in UPD, a
                                                             count, a response, a release, a pattern op,
@@ -306,8 +312,8 @@ intake words               root                             an accepted request,
                                                             buffer, or a move to a bank
 intake input word          intake words gate                an accepted request
 grant output               root                             a grant from a bank or a stored one, or reset
-grant valid and credits    root                             the grant output's enable, a grant valid or a
-                                                            credit to clear
+grant valid                root                             the grant output's enable, or a grant valid
+                                                            to clear
 snoop output               root                             work in the unit, or reset
 counter unit               root                             a request, a snoop, a drop, a bank event, a
                                                             carry, a configuration or counter read in
@@ -329,7 +335,8 @@ from the port, so synthesis would keep it as a multiplexer, and it has a gate of
 intake's wide registers (input word, skid entries and distribution word) load once per request,
 while the intake gate stays open for the distribution and credit cycles of each request, so they
 hang on a gate of their own. The grant output opens its gate only for a grant, and the cycle in
-which the grant valid and the bank's credit clear is taken by a small gate of its own. Each half
+which the grant valid clears is taken by a small gate of its own. A credit reaches the bank too
+late in the cycle for the results gate's enable, so that gate stays open while a credit is out. Each half
 of a counter has a gate below the counter unit's gate, so that a request clocks the request counter
 and not the other counters. The hazard, entry-state and set-valid gates drive 484, 88 and 256
 flops, so they have leaf buffers of their own, and synthesis adds no gate below the hazard gate.
@@ -631,17 +638,21 @@ line ever has two writers and that every read sees the last write.
 Run              Covers
 ================ ==============================================================================
 ``workload``     full load, back-to-back requests over all banks to 256 tags in the 64 sets
-                 from set 16; a request for a line that the core does not hold is a
-                 ReadShared in 70% of cases and a ReadUnique otherwise, and a core that
-                 holds a line upgrades, evicts or writes it back; a target core's response
-                 reaches the port 2 to 7 cycles after the snoop, later when the core holds
-                 the snoop for its own request or other responses are ahead of it (one a
-                 cycle); prints ``FIGURE throughput_per_cycle`` and gives the full-load
-                 activity; SRAM enable check
+                 from set 16. A core asks for a line that it does not hold with a ReadShared
+                 in 70% of cases and a ReadUnique otherwise, and upgrades, evicts or writes
+                 back a line that it holds. A response reaches the port 2 to 7 cycles after
+                 its snoop, or later when the core holds the snoop for its own request or
+                 other responses are ahead of it (one a cycle). Prints
+                 ``FIGURE throughput_per_cycle`` and gives the full-load activity. SRAM
+                 enable check.
 ``latency``      uncontended requests; prints ``FIGURE grant_latency_cycles``
 ``quarter``      one request every four cycles, activity for the quarter-load ratio; prints
                  ``FIGURE quarter_accept_per_cycle`` and fails outside 0.24 to 0.26; SRAM
                  enable check
+``bank_rate``    one bank alone gets a ReadShared for a new line in every cycle, and snoops are
+                 answered within four cycles; prints ``FIGURE bank_accept_per_cycle`` and
+                 fails below 0.49 (``make bank-rate``). With ``+rate_sets=4`` the lines fall
+                 in four sets, so nearly every miss evicts and snoops.
 ``idle``         no traffic, activity for the idle ratio; no output may move, and the SRAM
                  enable check (``make sram-enables``) must find no enable
 ``migratory``    detection, prediction, tracked snoops, promotion and demotion, thresholds 1 to
