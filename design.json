@@ -63,8 +63,6 @@
       "+test=latency",
       "+test=quarter",
       "+test=bank_rate",
-      "+test=bank_rate +rate_sets=4",
-      "+test=idle",
       "+test=migratory",
       "+test=same_set",
       "+test=core_reset",

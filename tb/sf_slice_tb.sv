@@ -799,22 +799,23 @@ module sf_slice_tb;
 
   // One bank alone gets a ReadShared for a new line in every cycle, from any core, at a random
   // set and tag. The bank must complete one op every two cycles whatever the op, so it must take
-  // at least 0.49 requests a cycle. Snoops are answered within four cycles.
+  // at least 0.49 requests a cycle. The second window keeps to four sets, where nearly every miss
+  // evicts and snoops. Snoops are answered within four cycles.
+  int rate_sets;
+
   task automatic run_bank_rate();
     int bank;
-    int sets;
     bit used[bit [39:0]];
     bank = 3;
-    sets = 256;
+    rate_sets = 256;
     void'($value$plusargs("rate_bank=%d", bank));
-    void'($value$plusargs("rate_sets=%d", sets));
     cores.snoop_delay_max = 4;
     fork
       forever begin
         while (cores.requests.size() < 4) begin
           bit [39:0] addr;
           do begin
-            addr = {28'(cores.random(1 << 28)), 8'(cores.random(sets)), 4'h3};
+            addr = {28'(cores.random(1 << 28)), 8'(cores.random(rate_sets)), 4'h3};
           end while (rate_bank_of(addr) != bank || used.exists(addr));
           used[addr] = 1'b1;
           cores.add_intent(cores.random(NUM_CORES), WANT_READ, addr);
@@ -824,9 +825,14 @@ module sf_slice_tb;
       end
     join_none
     measure_window(3000, "bank_accept_per_cycle");
-    disable fork;
     if (window_rate < 0.49)
       bench_fail($sformatf("bank %0d alone accepts %0.4f requests a cycle, below 0.49", bank, window_rate));
+    rate_sets = 4;
+    measure_window(3000, "bank_four_sets_accept_per_cycle");
+    if (window_rate < 0.49)
+      bench_fail($sformatf("bank %0d alone accepts %0.4f requests a cycle in four sets, below 0.49", bank,
+                           window_rate));
+    disable fork;
   endtask
 
   task automatic run_idle();
