@@ -177,23 +177,22 @@ $(SURPLUS_RUN_DIR)/sim.pass: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(SURPLUS
 surplus-count: $(SURPLUS_RUN_DIR)/sim.pass
 
 # One bank alone must take a request every two cycles from back-to-back ReadShared misses, over
-# all sets and over four sets, where nearly every miss evicts and snoops. Each run fails below 0.49
-# requests a cycle. As for the surplus count, only the log is judged.
-BANK_RATE_RUNS = all_sets four_sets
-all_sets_RATE_ARGS =
-four_sets_RATE_ARGS = +rate_sets=4
+# all sets and then over four sets, where nearly every miss evicts and snoops. The run fails below
+# 0.49 requests a cycle in either window. As for the surplus count, only the log is judged.
+BANK_RATE_DIR = $(SIM_DIR)/bank_rate
 
-$(SIM_DIR)/bank_rate/%/sim.pass: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
+$(BANK_RATE_DIR)/sim.pass: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
 	@mkdir -p $(@D)
 	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(@D)/files.f
 	rm -f $@
 	$(SIM_RUN) -f $(@D)/files.f --top sf_slice_tb --seed $(SIM_SEED) --threads $(THREADS) -nospecify \
-		+seed=$(SIM_SEED) +test=bank_rate $($*_RATE_ARGS) $(BENCH_PERIOD) > $(@D)/sim.log 2>&1 \
+		+seed=$(SIM_SEED) +test=bank_rate $(BENCH_PERIOD) > $(@D)/sim.log 2>&1 \
 		|| { tail -30 $(@D)/sim.log; exit 1; }
-	@grep '^FIGURE bank_accept_per_cycle' $(@D)/sim.log || { tail -30 $(@D)/sim.log; echo "no rate in $(@D)/sim.log"; exit 1; }
+	@grep '^FIGURE bank_' $(@D)/sim.log || { tail -30 $(@D)/sim.log; echo "no rate in $(@D)/sim.log"; exit 1; }
 	@if grep '^BENCH FAIL' $(@D)/sim.log; then echo "bank rate: BENCH FAIL in $(@D)/sim.log"; exit 1; fi
+	@test $$(grep -c '^FIGURE bank_' $(@D)/sim.log) -eq 2 || { echo "bank rate: not two windows in $(@D)/sim.log"; exit 1; }
 	@grep -q '^BENCH PASS$$' $(@D)/sim.log || { tail -30 $(@D)/sim.log; echo "no BENCH PASS in $(@D)/sim.log"; exit 1; }
 	grep -h '^BENCH PASS$$' $(@D)/sim.log > $@
 
 .PHONY: bank-rate
-bank-rate: $(foreach run,$(BANK_RATE_RUNS),$(SIM_DIR)/bank_rate/$(run)/sim.pass)
+bank-rate: $(BANK_RATE_DIR)/sim.pass
