@@ -650,9 +650,10 @@ Run              Covers
                  ``FIGURE quarter_accept_per_cycle`` and fails outside 0.24 to 0.26; SRAM
                  enable check
 ``bank_rate``    one bank alone gets a ReadShared for a new line in every cycle, and snoops are
-                 answered within four cycles; prints ``FIGURE bank_accept_per_cycle`` and
-                 fails below 0.49 (``make bank-rate``). With ``+rate_sets=4`` the lines fall
-                 in four sets, so nearly every miss evicts and snoops.
+                 answered within four cycles, first over all sets and then over four sets,
+                 where nearly every miss evicts and snoops; prints
+                 ``FIGURE bank_accept_per_cycle`` and ``FIGURE bank_four_sets_accept_per_cycle``
+                 and fails below 0.49 in either window (``make bank-rate``)
 ``idle``         no traffic, activity for the idle ratio; no output may move, and the SRAM
                  enable check (``make sram-enables``) must find no enable
 ``migratory``    detection, prediction, tracked snoops, promotion and demotion, thresholds 1 to
@@ -670,6 +671,10 @@ Run              Covers
 ``random``       random traffic and delays
 ``replay``       directed cases from ``tests/cases``
 ================ ==============================================================================
+
+The sign-off command runs the bench from the list in ``design.json``, which holds twelve runs at
+most. Every run above is on it but ``idle``, which the SRAM enable check runs on the RTL and the
+power runs on the routed netlist, each requiring the bench to pass.
 
 The project's own scripts measure what the sign-off command does not: the power ratios from the
 three runs on the routed design, the gated-flop fraction, the SLVT fraction, insertion delay and
