@@ -11,27 +11,20 @@ RELEASED_EQUIV_JOBS = link released_strict released_replace control_strict contr
 RELEASED_EQUIV_BUDGET_S ?= 900
 RELEASED_EQUIV_JOB = tools/released_equiv_job.yaml.in
 
-# every unit of the design's list but the snoop tracker and the top, whose function changed after
-# release 2.1
+# every unit of the design's list but those whose function changed after release 2.1: the snoop
+# tracker, the top, the bank and the grant and snoop outputs, whose credit loops were shortened
 RELEASED_EQUIV_UNITS = sf_clock_gate sf_sync sf_reset_sync sf_sram_tag sf_sram_sharer sf_sram_pattern \
-	sf_bank_queue sf_tag_match sf_migratory sf_hazard sf_bank_update sf_intake sf_grant_out sf_snoop_out \
-	sf_csr sf_victim_buffer sf_bank
+	sf_bank_queue sf_tag_match sf_migratory sf_hazard sf_bank_update sf_intake sf_csr sf_victim_buffer
 
-# The victim buffer and the bank gained the output entry_last and nothing else, so that output is
-# taken off their netlists for the proofs against the released copies.
+# The victim buffer gained the output entry_last and nothing else, so that output is taken off its
+# netlist for the proofs against the released copy.
 sf_victim_buffer_ADDED = entry_last
-sf_bank_ADDED = entry_last
 
 # wrappers read beside a unit, on both sides
 sf_hazard_SUPPORT = rtl/sf_clock_gate.sv
 sf_intake_SUPPORT = rtl/sf_clock_gate.sv
-sf_grant_out_SUPPORT = rtl/sf_clock_gate.sv
-sf_snoop_out_SUPPORT = rtl/sf_clock_gate.sv
 sf_victim_buffer_SUPPORT = rtl/sf_clock_gate.sv
 sf_csr_SUPPORT = rtl/sf_clock_gate.sv rtl/sf_sync.sv
-sf_bank_SUPPORT = rtl/sf_clock_gate.sv rtl/sf_sram_tag.sv rtl/sf_sram_sharer.sv rtl/sf_sram_pattern.sv \
-	rtl/sf_bank_queue.sv rtl/sf_tag_match.sv rtl/sf_migratory.sv rtl/sf_hazard.sv rtl/sf_victim_buffer.sv \
-	rtl/sf_bank_update.sv
 RELEASED_EQUIV_SUPPORT = $(sort $(foreach unit,$(RELEASED_EQUIV_UNITS),$($(unit)_SUPPORT)))
 
 # clocks, clk where none is given
@@ -70,16 +63,10 @@ sf_bank_update_FAULT = assign predicted = modified_hit && way_migratory && cfg_m
 sf_bank_update_FAULT_INTO = assign predicted = modified_hit && way_migratory;
 sf_intake_FAULT = .enable      (accept | push | move),
 sf_intake_FAULT_INTO = .enable      (accept | push),
-sf_grant_out_FAULT = .enable      (pulse_wake),
-sf_grant_out_FAULT_INTO = .enable      (wake),
-sf_snoop_out_FAULT = assign wake = !rst_n
-sf_snoop_out_FAULT_INTO = assign wake = 1'b0
 sf_csr_FAULT = assign event_wake = !core_rst_n | bank_events_raw | events_held;
 sf_csr_FAULT_INTO = assign event_wake = !core_rst_n | bank_events_raw;
 sf_victim_buffer_FAULT = || release_take || op_take
 sf_victim_buffer_FAULT_INTO = || op_take
-sf_bank_FAULT = || rsp_valid || !rst_n;
-sf_bank_FAULT_INTO = || !rst_n;
 
 # released copies
 # The copies are committed. This rule writes them again from the release's commit, with the suffix
