@@ -33,7 +33,7 @@ CI_FLOW_4 = route-gate
 
 CI_FUNCTION = signoff-function released-equiv fill-rule fill-rule-mutant
 
-CI_CHECKS_0 = quarter-refusal sram-enables surplus-count
+CI_CHECKS_0 = quarter-refusal sram-enables surplus-count bank-rate
 CI_CHECKS_1 = equiv-synth reset-x
 CI_CHECKS_2 = signoff-early check-floorplan check-power-sources macro-straps
 CI_CHECKS_3 = scan-shift
