@@ -63,6 +63,8 @@ module sf_bank #(
   logic [1:0]   grant_credits;
   logic [1:0]   snoop_credits;
   logic         credits_out;
+  logic [1:0]   grant_kept;
+  logic [1:0]   snoop_kept;
   logic         grant_ok;
   logic         release_fire;
   logic         issue_pattern;
@@ -271,15 +273,17 @@ module sf_bank #(
   assign reserve = issue_request && head_snoops && free_valid;
   assign read_set = op_valid ? op_line[7:0] : head_data[11:4];
 
+  // A returning credit arrives late from the output units, so it only selects between two counts.
+  assign grant_kept = grant_credits + 2'(upd_valid && refund_grant) - 2'(issue_request) - 2'(release_fire);
+  assign snoop_kept = snoop_credits + 2'(upd_valid && refund_snoop) - 2'(issue_request && head_snoops);
+
   always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       grant_credits <= 2'd2;
       snoop_credits <= 2'd2;
     end else begin
-      grant_credits <= grant_credits + 2'(gnt_credit) + 2'(upd_valid && refund_grant)
-                     - 2'(issue_request) - 2'(release_fire);
-      snoop_credits <= snoop_credits + 2'(snp_credit) + 2'(upd_valid && refund_snoop)
-                     - 2'(issue_request && head_snoops);
+      grant_credits <= gnt_credit ? grant_kept + 2'd1 : grant_kept;
+      snoop_credits <= snp_credit ? snoop_kept + 2'd1 : snoop_kept;
     end
   end
 

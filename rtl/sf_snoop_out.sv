@@ -42,8 +42,11 @@ module sf_snoop_out #(
   logic [WIDTH-1:0]                    winner_data;
   logic                                output_free;
   logic                                take;
+  logic [NUM_BANKS-1:0]                moves;
   logic [NUM_BANKS-1:0]                push;
   logic [NUM_BANKS-1:0]                pop;
+  logic [NUM_BANKS-1:0][1:0]           held_count;
+  logic [NUM_BANKS-1:0][1:0]           moved_count;
 
   // gate
   assign wake = !rst_n
@@ -103,10 +106,16 @@ module sf_snoop_out #(
   assign take = output_free & (|candidate);
 
   // per-bank entries
+  // Each count is worked out for a held and for a free output register, and the late snp_ready
+  // only selects. A new snoop's word is written on every arrival, because the slot under the write
+  // pointer is free, and the pointer moves only when the snoop is stored.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      pop[bank] = take & winner[bank] & stored[bank];
-      push[bank] = bank_snp_valid[bank] & !(take & winner[bank] & !stored[bank]);
+      held_count[bank] = entry_count[bank] + 2'(bank_snp_valid[bank]);
+      moved_count[bank] = stored[bank] ? held_count[bank] - 2'd1 : entry_count[bank];
+      moves[bank] = output_free & winner[bank];
+      pop[bank] = moves[bank] & stored[bank];
+      push[bank] = bank_snp_valid[bank] & !(moves[bank] & !stored[bank]);
     end
   end
 
@@ -117,15 +126,9 @@ module sf_snoop_out #(
         entry_read[bank] <= 1'b0;
         entry_write[bank] <= 1'b0;
       end else begin
-        if (push[bank] != pop[bank]) begin
-          entry_count[bank] <= push[bank] ? entry_count[bank] + 2'd1 : entry_count[bank] - 2'd1;
-        end
-        if (pop[bank]) begin
-          entry_read[bank] <= !entry_read[bank];
-        end
-        if (push[bank]) begin
-          entry_write[bank] <= !entry_write[bank];
-        end
+        entry_count[bank] <= moves[bank] ? moved_count[bank] : held_count[bank];
+        entry_read[bank] <= entry_read[bank] ^ pop[bank];
+        entry_write[bank] <= entry_write[bank] ^ push[bank];
       end
     end
   end
@@ -133,7 +136,7 @@ module sf_snoop_out #(
   always_ff @(posedge gated_clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int slot = 0; slot < 2; slot++) begin
-        if (push[bank] && entry_write[bank] == 1'(slot)) begin
+        if (bank_snp_valid[bank] && entry_write[bank] == 1'(slot)) begin
           entry_data[bank][slot] <= incoming[bank];
         end
       end
@@ -164,7 +167,7 @@ module sf_snoop_out #(
   // credits
   // a credit goes back in the cycle in which its snoop enters the output register, as at the
   // grant output
-  assign bank_snp_credit = take ? winner : '0;
+  assign bank_snp_credit = output_free ? winner : '0;
 
   // count
   always_ff @(posedge gated_clk) begin
