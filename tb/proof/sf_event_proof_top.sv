@@ -1,5 +1,5 @@
-// One bank with the registers and the core reset synchronizer, every other input free. A change
-// inside a bank can reach an output only through this logic.
+// One bank with the registers and the core reset synchronizer, every other input free but the
+// credits. A change inside a bank can reach an output only through this logic.
 module sf_event_proof_top #(
   parameter int BANK = 0
 ) (
@@ -67,6 +67,28 @@ module sf_event_proof_top #(
 
   assign bank_bit = 8'b1 << BANK;
 
+  // credits
+  // The output units return a credit only for a grant or snoop that the bank has sent and that
+  // has not been credited yet, at the earliest in the cycle in which it is sent. Any such timing is
+  // left free.
+  logic [1:0]  grants_out;
+  logic [1:0]  snoops_out;
+  logic        bank_gnt_credit;
+  logic        bank_snp_credit;
+
+  assign bank_gnt_credit = gnt_credit & (gnt_valid | (grants_out != 2'd0));
+  assign bank_snp_credit = snp_credit & (snp_valid | (snoops_out != 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      grants_out <= 2'd0;
+      snoops_out <= 2'd0;
+    end else begin
+      grants_out <= grants_out + 2'(gnt_valid) - 2'(bank_gnt_credit);
+      snoops_out <= snoops_out + 2'(snp_valid) - 2'(bank_snp_credit);
+    end
+  end
+
   sf_reset_sync u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
@@ -96,13 +118,13 @@ module sf_event_proof_top #(
     .queue_credit      (queue_credit),
     .gnt_valid         (gnt_valid),
     .gnt_data          (gnt_data),
-    .gnt_credit        (gnt_credit),
+    .gnt_credit        (bank_gnt_credit),
     .snp_valid         (snp_valid),
     .snp_addr          (snp_addr),
     .snp_opcode        (snp_opcode),
     .snp_target        (snp_target),
     .snp_id            (snp_id),
-    .snp_credit        (snp_credit),
+    .snp_credit        (bank_snp_credit),
     .rsp_valid         (rsp_valid),
     .rsp_entry         (rsp_entry),
     .rsp_code          (rsp_code),
