@@ -58,3 +58,6 @@ ci-1,clean clone of 87d85e2,CI (21 of 21 steps in 8 min 20 s),+17.9,0,+5.1 (FF),
 timing-1p2g-3,route-8 at 833.3 ps,timing checks of sf_slice (1.2 GHz) (8 passed; PARTIAL by design),+98.1,0,+0.6 (FF),,0,52502,timing-1p2g-3.rst
 signoff-10,route-8 from a clean clone of 192864e,whole sign-off of sf_slice_compact (SIGNOFF OPEN: power goal pending),+26.6,0,+0.6 (FF),,0,52502,signoff-10.rst
 release-6,route-8 from a clean clone of 3ed4005,release run of sf_slice_compact (SIGNOFF FAIL on the pending power goal only; record 23 of 23) and hand-off package,+26.6,0,+0.6 (FF),,0,52502,release-6.rst
+bank-rate-1,RTL of release 3.0 and of e903556 and 7263819,testbench bank_rate and workload (0.3650 before and 0.5000 after),,,,,,,bank-rate-1.rst
+route-9,netlist of 7263819 (71367 cells),final layout of release 3.1 from a clean clone,+15.0,0,+5.0 (FF),0,0,52606,route-9.rst
+ci-2,clean clone of c566efd,CI (22 of 22 steps in 27 min 6 s),+15.0,0,+5.0 (FF),0,0,52606,ci-2.rst
