@@ -585,9 +585,10 @@ The R9 rows give the review's fixes as proposed. What was built, and the run tha
 - R9-10: open. The specification states that the compact outline starts at 69.1% against the
   requirements' 62%, which the die limit does not allow.
 - R9-11 and R9-12: the specification and the integration notes were rewritten for the compact
-  outline (commits bab228c and 2e24656), and the drop maps are route-8's.
-- R9-13: the power runs of compact-2 to compact-4 and route-8 are recorded. The compact layout
-  misses the power goal by 0.27%, and the bench's pending list names it.
+  outline (commits bab228c and 2e24656), and the drop maps are route-9's.
+- R9-13: the power runs of compact-2 to compact-4, route-8 and route-9 are recorded. Route-8
+  missed the power goal by 0.27%. Route-9, release 3.1, meets it with 115.54 mW (signoff-11), and
+  the pending list no longer names it.
 - Outside the review, the first clean build's structure check found ``srsp_data[0]`` unread. Since
   DirtyShared counts as Dirty, the code's low bit changes no action, and the folded RTL's synthesis
   keeps no logic on it. The port stays, for the interface, and the compact level lists it as an

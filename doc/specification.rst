@@ -508,7 +508,7 @@ Each SRAM has M5 straps at a 5.4 um pitch with a via on every M4 supply shape. T
 halo, which the core grid keeps clear, is 2 um beside a macro and 0.4 um above and below it. The
 narrow halo keeps it off the next macro of a stack, 0.96 um away, and lets the core straps reach
 the top rail of the south strip. The maps below give the drop of each rail at 1.25 times full
-load on the routed layout of run route-8, release 3.0's.
+load on the routed layout of run route-9, release 3.1's.
 
 .. image:: ir_vdd.png
 
