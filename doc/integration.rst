@@ -7,13 +7,33 @@ cluster's snoop filter places 16 slices and the chip 64. The interface document 
 at the ports. This document gives what the chip team needs to place, clock, power, time and test
 the block.
 
-Every figure names the run that made it. Route-8 is the final layout of release 3.0, built from a
+Every figure names the run that made it. Route-9 is the final layout of release 3.1, built from a
 clean clone by ``make signoff`` (``build/flow/6_final`` with the extraction of its ECO stage), and
-signoff-10 is the whole sign-off run on it, recorded in ``runs/``. Route-7 is release 2.0's final
+signoff-11 is the whole sign-off run on it, recorded in ``runs/``. Route-8 and signoff-10 are the
+same for release 3.0. Route-7 is release 2.0's final
 layout, and signoff-8 is the whole sign-off run on it. Eco-2 is release 2.1's layout,
 made from route-7 by the metal-only ECO stage (``build/eco/flow/eco_final``), and signoff-9 holds
 the whole sign-off runs of both layouts from one clean build. Figures marked as estimates rest on
 the SRAMs' typical-only views.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the bank's credit loops closed in four cycles, laid out again in
+the same outline (route-9, recorded in signoff-11). For the parent:
+
+- The die, the pins, the bumps, the port budgets of both grades, the clock limits and the register
+  map are release 3.0's. ID still reads 0x0000285F.
+- A bank completes one op every two cycles for any mix of ops, as the specification states. One
+  bank offered a ReadShared miss in every cycle takes 0.5 requests a cycle, against 0.365 in
+  release 3.0 and 0.333 there when every miss snoops. The full-load workload over eight banks
+  takes 0.9990 requests a cycle, against 0.9943.
+- A snoop whose bank has nothing waiting in the snoop output enters the output register in the
+  cycle after UPD, so ``snp_valid`` rises one cycle earlier than in release 3.0. The order of a
+  bank's snoops and the handshake are unchanged.
+- Release 3.1 is signed off: the whole sign-off run on route-9 answered SIGNOFF PASS, with
+  full-load power 115.54 mW within the compact level's 116.53 mW. Its hand-off package has not
+  been made yet.
 
 Release 3.0
 -----------
@@ -198,16 +218,16 @@ stop and the neighbouring slices flop these ports off a tree balanced to that fi
 =============================================== =========== =========== =======================
 Figure (``clk``)                                SS          FF          Run
 =============================================== =========== =========== =======================
-insertion delay, latest of 17,225 sinks         335.0 ps    211.3 ps    route-8, final database
-skew, every sink, SRAM clock pins included      52.8 ps     32.6 ps     route-8, final database
+insertion delay, latest of 17,208 sinks         320.3 ps    207.9 ps    route-9, final database
+skew, every sink, SRAM clock pins included      55.9 ps     33.3 ps     route-9, final database
 port registers, earliest to latest arrival      273.3-287.4 178.9-191.4 route-8 views
                                                 ps          ps
 spread at the port registers                    14.1 ps     12.5 ps     route-8 views
 =============================================== =========== =========== =======================
 
-The sinks include the 123 spare flops, which hang on register leaves. The port-register arrivals
-are late arrivals of the rising edge with the 5% derate, from the ``port_clock`` files of the
-views. At TT they lie between 213.3 and 224.7 ps. The ``pclk`` port registers of the APB port see
+The sinks include the 120 spare flops, which hang on register leaves. The port-register arrivals
+are late arrivals of the rising edge with the 5% derate, from the ``port_clock`` files of release
+3.0's views, since the views of route-9 have not been written yet. At TT they lie between 213.3 and 224.7 ps. The ``pclk`` port registers of the APB port see
 76.1 to 79.8 ps at SS and 48.4 to 52.0 ps at FF. The parent balances
 its tree to the mean of the ``clk`` figures, since the budgets below count from that mean.
 
@@ -245,10 +265,10 @@ at 10 ns with one phase and are timed together. The 1.4 GHz budgets are in
 ``constraints/sf_slice_1p4g_func.sdc`` and those of the 1.2 GHz grade in
 ``constraints/sf_slice_func.sdc``.
 
-The sign-off run signoff-10 met the 1.4 GHz budgets on route-8 with +26.6 ps of setup slack at SS
-and +151.9 ps at FF in ``func``, and +4.2 ps of hold slack at SS and +0.6 ps at FF over both
+The sign-off run signoff-11 met the 1.4 GHz budgets on route-9 with +25.2 ps of setup slack at SS
+and +143.1 ps at FF in ``func``, and +11.2 ps of hold slack at SS and +1.7 ps at FF over both
 modes. The sign-off command's timing checks with the 1.2 GHz budgets on the same layout
-(timing-1p2g-3) gave +98.1 ps of setup slack at SS and +211.0 ps at FF in ``func``, with the same
+(timing-1p2g-4) gave +84.8 ps of setup slack at SS and +202.2 ps at FF in ``func``, with the same
 hold slack.
 
 Resets
@@ -302,7 +322,7 @@ the chain file records each flop's position for the pattern tools.
 Power
 -----
 
-The figures are from the testbench's three loads on the layout netlist of route-8, at 714.2 ps and
+The figures are from the testbench's three loads on the layout netlist of route-9, at 714.2 ps and
 the typical corner on the extracted wires. Each load's activity covers a window of 3,000 core
 cycles and starts from a seeded two-state random state, so that no net is unknown. Each load runs
 with seeds 1 to 3, and the table gives the worst seed; the seeds differ by 1 uW at most. The
@@ -313,18 +333,18 @@ power by group, for seed 1, with its activity file and window, and the ratios of
 Load        Window ns             Standard cells mW SRAMs mW       Ratio to    Clock tree share of
                                                     (estimate)     full load   standard cells
 =========== ===================== ================= ============== =========== ====================
-full load   548.2 to 2690.2       13.166            43.930         1.000       36.5%
-quarter     548.2 to 2690.2       4.110             13.027         0.312       45.6%
-idle        134.1 to 2276.1       1.039             3.094          0.079       70.0%
+full load   548.2 to 2690.2       12.963            42.174         1.000       36.9%
+quarter     548.2 to 2690.2       3.900             12.818         0.301       46.8%
+idle        134.1 to 2276.1       1.009             3.094          0.078       77.9%
 =========== ===================== ================= ============== =========== ====================
 
 The ratios are standard-cell power over full load, against the specification's 40% for quarter load
 and 15% for idle. In idle every gate is closed and no SRAM is enabled, so the clock root and
-trunk (0.522 mW) and leakage are most of what is left. The SRAM figures are the fakeram views'
+trunk (0.672 mW) and leakage are most of what is left. The SRAM figures are the fakeram views'
 typical Liberty power. For the drop analysis the grade's figures replace them: 7.0 mW per tag,
 4.08 mW per sharer and 2.33 mW per pattern SRAM at full load, 107.3 mW for the 24 macros.
-Signoff-10 measured 116.84 mW at full load at TT, over the compact level's 116.53 mW (route-7
-measured 116.5 mW in signoff-8), and 107.3 mW of it is the macros' share.
+Signoff-11 measured 115.54 mW at full load at TT, within the compact level's 116.53 mW (release
+3.0 measured 116.84 mW in signoff-10), and 106.07 mW of it is the macros' share.
 
 Power grid and drop
 -------------------
@@ -359,7 +379,8 @@ At 1.25 times full load the cells draw 15.965 mW and the macros 134.1 mW, at the
 figures. The worst VDD point lies at a leaf buffer of the clock in the spine at (164.1, 22.4) um,
 11.0 um from the nearest feed point, and the worst VSS point on the tag SRAM of bank 1 at
 (19.8, 140.8) um, 31.2 um from the nearest feed point beside the west edge. The maps in the
-package show both rails. Sign-off measured 1.15% (8.02 mV, VSS) at full load against 2.4% (signoff-8).
+package show both rails. Sign-off measured 1.16% (8.1 mV) at full load on route-9 against 2.4%
+(signoff-11), and the project's analysis at 1.25 times full load 1.15% on VDD and 1.49% on VSS.
 
 The specification's limit is 3% per rail at 1.25 times full load, from the bumps to the cells, which
 is 2.4% at full load. The block's figures take the bump points as ideal sources, so a parent grid

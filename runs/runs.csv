@@ -61,3 +61,5 @@ release-6,route-8 from a clean clone of 3ed4005,release run of sf_slice_compact 
 bank-rate-1,RTL of release 3.0 and of e903556 and 7263819,testbench bank_rate and workload (0.3650 before and 0.5000 after),,,,,,,bank-rate-1.rst
 route-9,netlist of 7263819 (71367 cells),final layout of release 3.1 from a clean clone,+15.0,0,+5.0 (FF),0,0,52606,route-9.rst
 ci-2,clean clone of c566efd,CI (22 of 22 steps in 27 min 6 s),+15.0,0,+5.0 (FF),0,0,52606,ci-2.rst
+timing-1p2g-4,route-9 at 833.3 ps,timing checks of sf_slice (1.2 GHz) (8 passed; PARTIAL by design),+84.8,0,+1.7 (FF),,0,52606,timing-1p2g-4.rst
+signoff-11,route-9 from a clean clone of 7263819; run repeated at cfff6fb,whole sign-off of sf_slice_compact (SIGNOFF PASS; 29 passed),+25.2,0,+1.7 (FF),,0,52606,signoff-11.rst

@@ -41,27 +41,28 @@ sf_slice_1p4g,setup_slack_ns,0.029136
 sf_slice_1p4g,synth_cells,72447
 sf_slice_1p4g,timed_endpoints,94765
 sf_slice_1p4g,wire_length_um,840864
-sf_slice_compact,bench_cycles,5042
+sf_slice_compact,bench_bank_accept_per_cycle,0.5
+sf_slice_compact,bench_bank_four_sets_accept_per_cycle,0.5
+sf_slice_compact,bench_cycles,5028
 sf_slice_compact,bench_grant_latency_cycles,6
-sf_slice_compact,bench_idle_output_toggles,0
 sf_slice_compact,bench_quarter_accept_per_cycle,0.25
 sf_slice_compact,bench_ready_recovery_ns,29.1
-sf_slice_compact,bench_throughput_per_cycle,0.9943
+sf_slice_compact,bench_throughput_per_cycle,0.999
 sf_slice_compact,bench_window_end_ns,2690.2
 sf_slice_compact,bench_window_start_ns,548.2
-sf_slice_compact,cell_area_um2,13115.4
+sf_slice_compact,cell_area_um2,13219
 sf_slice_compact,core_area_um2,74183.5
 sf_slice_compact,die_area_um2,75398
 sf_slice_compact,excepted_endpoints,142
 sf_slice_compact,exceptions,10
-sf_slice_compact,hold_slack_ns,0.00057
+sf_slice_compact,hold_slack_ns,0.001749
 sf_slice_compact,max_delays_ns,10.7142
 sf_slice_compact,period_ns,0.7142
-sf_slice_compact,power_mw,116.843
-sf_slice_compact,setup_slack_ns,0.026556
-sf_slice_compact,synth_cells,71018
-sf_slice_compact,timed_endpoints,94755
-sf_slice_compact,wire_length_um,878409
+sf_slice_compact,power_mw,115.539
+sf_slice_compact,setup_slack_ns,0.025186
+sf_slice_compact,synth_cells,71367
+sf_slice_compact,timed_endpoints,94675
+sf_slice_compact,wire_length_um,883227
 sf_slice_eco1,bench_cycles,4832
 sf_slice_eco1,bench_grant_latency_cycles,6
 sf_slice_eco1,bench_idle_output_toggles,0
